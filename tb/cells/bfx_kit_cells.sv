@@ -1,0 +1,44 @@
+// ============================================================================
+// bfx_kit_cells.sv : behavioural models of the kit cells in the RTL
+// ============================================================================
+
+// For simulators that cannot read the kit's own cell models.
+
+module BUFx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+  assign Y = A;
+endmodule
+
+module INVx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+  assign Y = ~A;
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic open_latch;
+  always_latch begin
+    if (!CLK) begin
+      open_latch = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & open_latch;
+endmodule
