@@ -82,7 +82,7 @@ The partition computes the following for subarray ``s`` of lane ``l`` at
 tone ``t`` (0 to 791). ``g = t div 24`` and ``k = t mod 24``. The functions
 ``sat_N(v)`` clamp ``v`` to the range of an ``N``-bit signed number, and
 ``>>`` is an arithmetic shift right (rounding toward minus infinity).
-The reference model in ``model/bfx_model.py`` implements exactly these steps.
+The reference model implements exactly these steps.
 
 Layer select
    ``x`` is layer ``L[s]`` of the tone word, where ``L`` is the active layer
@@ -586,7 +586,8 @@ below.
      - the BIST stops; if the TAP's request is still up after the reset, the
        BIST starts again
    * - BIST start in flight when ``trst_n`` asserts
-     - the start is carried out or lost (free)
+     - the start is carried out, or carried out with part of the mask
+       cleared, or lost (free)
 
 4.3 Resets
 ----------
@@ -654,7 +655,12 @@ BYPASS.
 
 Data registers shift least significant bit first. ``MBIST_CTRL`` captures
 its last updated mask with start 0. Update-DR with start set requests a BIST
-run with the mask shifted in.
+run with the mask shifted in. An Update-DR of ``MBIST_CTRL`` while the TAP's
+previous request is still being acknowledged (about five ``tck`` cycles) is
+dropped, mask included. Test-Logic-Reset, reached by ``trst_n`` or by
+``tms``, clears the request and the mask. ``MBIST_STATUS`` reads done,
+refused and fail as 0 until the request has been acknowledged and withdrawn,
+so a poll waits for busy low with done or refused high.
 
 5.2 SRAM numbering
 ------------------
