@@ -127,10 +127,9 @@ Output
 ---------------
 
 The delay table holds a 16-bit unsigned delay ``d`` for each carrier and
-subarray, in units of 2^-9 sample. When an entry is written, the top splits
-it with the ``ROT_MAX`` value that stands at that moment and keeps the result
-beside the entry. A later change of ``ROT_MAX`` does not change entries
-already written.
+subarray, in units of 2^-9 sample. The top splits an entry each time it is
+used, with the ``ROT_MAX`` value that stands at that moment, so a change of
+``ROT_MAX`` applies to every entry from the next symbol start on.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +148,7 @@ already written.
      - 1
 
 The subarray's slope is ``(-(32 * r)) mod 2^24``. After reset every entry is
-zero, with ``n = 0``, ``r = 0`` and the flag clear.
+zero.
 
 1.5 Symbol timing
 -----------------
@@ -401,7 +400,7 @@ an address that is not listed returns 0, and a write to it has no effect.
      - ``DELAY[c][s]``
      - RW
      - write: [15:0] delay ``d``; read: [15:0] ``d``, [22:16] ``n``, [31]
-       saturation flag
+       saturation flag, split with the current ``ROT_MAX``
    * - 0x1000 + 0x1000c + a
      - partition ``c``
      - RW
@@ -567,9 +566,10 @@ below.
    * - bank swap request during the last tone, after the first-group fetch
      - takes effect at the next fetch point (section 3.4)
    * - delay-table write to carrier ``c`` while carrier ``c``'s slopes are
-     being sent (8 cycles after a symbol start)
+       being sent (8 cycles after a symbol start), or ``ROT_MAX`` write while
+       any carrier's slopes are being sent
      - the write waits until the send is complete, so the symbol uses the
-       table as it stood at its start
+       table and ``ROT_MAX`` as they stood at its start
    * - BIST start while a carrier is enabled or the BIST is busy
      - refused, ``ERROR[8]`` and the TAP's refused bit set; no SRAM is
        touched

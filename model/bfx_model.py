@@ -465,8 +465,8 @@ class Top:
         self.rot_max = ROT_LIMIT
         self.error = 0
 
-        # (d, n, r, saturated) per carrier and subarray
-        self.delays = [[(0, 0, 0, False)] * SUBARRAYS for _ in range(CARRIERS)]
+        # d per carrier and subarray, split when used
+        self.delays = [[0] * SUBARRAYS for _ in range(CARRIERS)]
 
     def write(self, address, data):
         data &= 0xFFFFFFFF
@@ -478,7 +478,7 @@ class Top:
         elif REG_DELAY <= address < REG_DELAY + CARRIERS * SUBARRAYS:
             carrier, subarray = divmod(address - REG_DELAY, SUBARRAYS)
             delay = data & ((1 << DELAY_WIDTH) - 1)
-            self.delays[carrier][subarray] = (delay,) + split_delay(delay, self.rot_max)
+            self.delays[carrier][subarray] = delay
         elif PARTITION_BASE <= address < BROADCAST_BASE:
             carrier, register = divmod(address - PARTITION_BASE, PARTITION_STRIDE)
             self.carriers[carrier].write(register, data)
@@ -499,18 +499,22 @@ class Top:
             return self.error
         if REG_DELAY <= address < REG_DELAY + CARRIERS * SUBARRAYS:
             carrier, subarray = divmod(address - REG_DELAY, SUBARRAYS)
-            delay, n, _, saturated = self.delays[carrier][subarray]
+            delay = self.delays[carrier][subarray]
+            n, _, saturated = split_delay(delay, self.rot_max)
             return delay | (n << 16) | (int(saturated) << 31)
         if PARTITION_BASE <= address < BROADCAST_BASE:
             carrier, register = divmod(address - PARTITION_BASE, PARTITION_STRIDE)
             return self.carriers[carrier].read(register)
         return 0
 
+    def splits(self, carrier):
+        return [split_delay(delay, self.rot_max) for delay in self.delays[carrier]]
+
     def rotations(self, carrier):
-        return [entry[1] for entry in self.delays[carrier]]
+        return [split[0] for split in self.splits(carrier)]
 
     def slopes(self, carrier):
-        return [residue_slope(entry[2]) for entry in self.delays[carrier]]
+        return [residue_slope(split[1]) for split in self.splits(carrier)]
 
     def rotation_word(self, carrier):
         return rotation_word(self.rotations(carrier))

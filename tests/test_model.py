@@ -258,12 +258,25 @@ def test_rot_max_register():
     top.write(0x0041, 30000)
     top.write(0x0002, 50)
     assert top.read(0x0002) == 50
-    assert top.read(0x0040) == 65535 | (72 << 16) | (1 << 31)
-    assert top.read(0x0041) == 30000 | (58 << 16)
-    top.write(0x0041, 30000)
+    assert top.read(0x0040) == 65535 | (50 << 16) | (1 << 31)
     assert top.read(0x0041) == 30000 | (50 << 16) | (1 << 31)
     top.write(0x0002, 100)
     assert top.read(0x0002) == 72
+    assert top.read(0x0041) == 30000 | (58 << 16)
+
+
+# second-review case 6: a ROT_MAX change reaches entries already written
+def test_rot_max_applies_to_stored_entries():
+    top = bfx.Top()
+    top.write(0x0040, 30720)
+    assert top.rotations(0)[0] == 60
+    top.write(0x0002, 40)
+    assert top.rotations(0)[0] == 40
+    assert top.slopes(0)[0] == 0
+    assert top.read(0x0040) >> 31 == 1
+    top.write(0x0002, 72)
+    assert top.rotations(0)[0] == 60
+    assert top.read(0x0040) >> 31 == 0
 
 
 def test_rotation_word_layout():
@@ -369,7 +382,7 @@ def test_register_map():
 
     top.write(0x007F, 1000)
     assert top.read(0x007F) == 1000 | (1 << 16)
-    assert top.delays[3][15][0] == 1000
+    assert top.delays[3][15] == 1000
 
     top.write(0x5000, 1)
     assert top.read(0x0001) == 0xF
