@@ -1,0 +1,83 @@
+..
+   ==========================================================================
+   design_review.rst : faults found in the plan and their fixes
+   ==========================================================================
+
+========================
+vinita-bfx design review
+========================
+
+1. Findings
+===========
+
+The plan was worked through with concrete cases in two reviews before
+design work. The faults shown are listed below with their severity, the
+fix that the design now has and the testbench run or check that covers
+them. Cycles count from the acceptance of a symbol's first beat at edge 0,
+with the first egress sample at edge 17. Cases R1 to R11 come from the
+first review and S1 to S6 from the second.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix or reason for none                  Covered by
+====  ===================================  ========  ======================================  ============================
+R1    Four aligned symbol starts send 64   serious   One 112-bit word per carrier, lowest    delay_split (four symbol
+      single rotations up to edge 64,                carrier first within four cycles, now   starts in one cycle, word
+      after the first egress samples                 sent as in S5                           before the first sample)
+R2    With an empty FIFO, one slope per    serious   Slopes formed from the table at the     delay_split (delays changed
+      cycle arrives after the tone-0                 two slopes per transfer in visit        between symbols with an
+      visit of ten subarrays (0.77 turn              order, pair j by edge 2 + j             empty FIFO)
+      of error at tone 791)
+R3    A ramp that is zero at tone 0, not   serious   Accumulator starts the symbol at        model tests (per-bin phase),
+      at DC, gives a 139 degree step                 -396 * slope mod 2^24                   delay_split (r = 511 to 0
+      between d = 5,631 and 5,632                                                            step)
+R4    A bank write late in the last group  serious   Swap at the first-group fetch, active   bank_swap
+      swaps at the symbol start and mixes            bank and pending swap in ``BANK``,
+      two slots in tones 0 to 47                     writes to the inactive bank, a write
+                                                     while pending refused and flagged
+R5    d = 1,000 split into n = 72 and      moderate  n = d >> 9 and r = d mod 512, with      delay_split and model tests
+      r = -35,864, more delay than the               saturation to n = ``ROT_MAX``, r = 0    (0, 511, 512, the limit less
+      cyclic prefix holds                            and a flag                              one, the limit and 65,535)
+R6    The tone word fills the 128 FIFO     moderate  Address of the one pending symbol       sos_errors (symbol starts at
+      bits and leaves no room for the                start kept in a register                every fill level)
+      symbol-start flag
+R7    On a 375 um die one rail's east      moderate  400 by 250 um outline with a 25 um      IR map at 1.25 times peak,
+      strap has no bump and six times the            bump margin on every edge               not yet run
+      lateral drop
+R8    Registers branching near the root    moderate  Top register groups branch at the       skew script across both
+      see 48 ps more skew from 5% OCV on             channel crossing, 60 ps raw skew and    levels, not yet run
+      480 ps of unshared path                        about 91 ps derated
+R9    A BIST start during traffic takes    moderate  Start accepted only with all carriers   mbist (start during traffic
+      the SRAMs from running lanes for               disabled, refusal flagged, ingress      refused)
+      2,560 cycles                                   ready low while busy
+R10   A synchronized ``trst_n`` does not   moderate  TAP on flops with an asynchronous       mbist (``trst_n`` with
+      act with ``tck`` stopped and can               reset, not scanned                      ``tck`` stopped, then
+      swallow a ``tck`` edge                                                                 IDCODE)
+R11   6,336 samples span 6,335 cycles, so  minor     symbol_cycles counts from the first     workload (symbol_cycles)
+      the figure failed a correct design             sample of one symbol to the next
+S1    At W = 12, w = p = (1448, 1448)      serious   c carried in W + 1 bits as Q2.(W-1)     vectors and model tests
+      gives Im(c) = 2048, which wraps to             with saturation, which acts only when   (w = p = (1448, 1448) and
+      -2048, and w = (2047, 2047) with               all four components are -2^(W-1)        w = (2047, 2047))
+      the same p wraps to -1201
+S2    ``rst_n`` between the two beats of   serious   ``ing{c}_sos`` always starts a new      sos_errors (reset between
+      a tone pairs the held second beat              pair and tone 0, and after reset or     the two beats)
+      as a first beat, so all later tones            enable beats are discarded until a
+      are mixed                                      symbol start
+S3    A swap requested between symbols     serious   While idle or disabled the swap is      bank_swap (swap while idle
+      misses the fetch, so the next                  made at once and the first groups       between symbols and at first
+      symbol uses the old bank, and                  fetched again, and enable fetches them  enable)
+      symbol 0 has no defined bank
+S4    A layer-map write has no switch      serious   Layer map kept per bank and switched    bank_swap (layer map with
+      point, so a symbol mixes the layers            with the weights, a map write while     the bank)
+      of two slots                                   pending refused
+S5    With a full FIFO the next symbol's   serious   Rotation sent when tone 0 leaves the    delay_split (rotation with
+      rotation arrives while about 255               FIFO and applied from the carrier's     delays changed and the FIFO
+      tones of the current one still                 next symbol-start tag                   full)
+      leave, and rotates them
+S6    ``ROT_MAX`` lowered from 72 to 40    moderate  Each entry split when it is used, at    delay_split (``ROT_MAX``
+      after d = 30,720 was written keeps             the symbol start, with the ``ROT_MAX``  lowered after the table
+      n = 60 with no saturation flag                 standing then                           write) and model tests
+====  ===================================  ========  ======================================  ============================
+
+The fixes are specified in the interface specification, sections 1.3,
+1.4, 2.4, 3.3, 3.4, 4.1 and 5.3, and in the design specification,
+sections 5 and 6.

@@ -1,0 +1,171 @@
+..
+   ==========================================================================
+   integration.rst : chip integration notes for vinita-bfx
+   ==========================================================================
+
+============================
+vinita-bfx integration notes
+============================
+
+1. Hand-off
+===========
+
+vinita-bfx is delivered as one hard block, ``bfx_top``, of 400 by 250 um,
+which contains four placed copies of the partition ``bfx_carrier``. It sits
+between fronthaul decompression on its west edge and the per-subarray IFFTs
+on its east edge. The Makefile builds the views below from a clean
+checkout.
+
+==========  ==============================================  =========================
+View        Content                                         Per
+==========  ==============================================  =========================
+GDS         layout, the top merged with the partition       level
+LEF         abstract                                        level
+Liberty     timing model                                    level and corner (SS, FF)
+netlist     Verilog                                         level
+SPEF        parasitics                                      level and corner
+SDC         constraints                                     level and mode
+IR maps     static drop at 1.25 times peak                  level and rail
+activity    peak run of the testbench                       run
+==========  ==============================================  =========================
+
+The modes are func, shift and mbist (design specification, section 4.3).
+The grid that the IR maps belong to is described in the design
+specification, section 7.
+
+2. Clocks
+=========
+
+The block has four clock pins. Their frequencies are given in the interface
+specification, section 2.1, and their placement below.
+
+==========  ================  ==================================================
+Clock       Pin               Notes
+==========  ================  ==================================================
+clk         southwest corner  beside the clock generator, muxed with scan_clk
+reg_clk     south edge        muxed with scan_clk
+tck         south edge        not muxed, may stop
+scan_clk    south edge        used in the shift mode only
+==========  ================  ==================================================
+
+The core clock tree inside the block is planned at 510 ps of insertion at
+the SS corner, and the block is held to at most 595 ps of insertion and
+100 ps of skew across both of its levels. The port budgets count from the
+mean clock arrival at the block's port registers. The chip tree must
+therefore deliver ``clk`` to the interface registers of the fronthaul and
+IFFT neighbours at the block's measured insertion, within the chip's own
+skew budget, for the 400 ps input and 500 ps output budgets to hold.
+
+3. Resets
+=========
+
+Each clock domain has a separate reset, and any reset may be asserted alone.
+The minimum lengths below hold from any register state.
+
+==========  ======================  ==============================================
+Reset       Minimum length          Notes
+==========  ======================  ==============================================
+rst_n       8 ``clk`` cycles        asynchronous at the pin, ``clk`` must run
+reg_rst_n   4 ``reg_clk`` cycles    asynchronous at the pin, ``reg_clk`` must run
+trst_n      10 ns                   acts with ``tck`` stopped
+==========  ======================  ==============================================
+
+``rst_n`` and ``reg_rst_n`` are synchronized inside the block, so their
+clocks must run for the reset to take effect. The effect of each reset
+alone is given in the interface specification, section 4.3. No port
+accepts a transfer while the logic behind it is in reset.
+
+4. Power
+========
+
+VDD and VSS reach the block only through bumps. Bump (i, j) is placed at
+(25 + 50i, 25 + 50j) um from the southwest corner for i = 0 to 7 and j = 0
+to 4, with VDD where i + j is even, 20 bumps per rail. The bump pads are on
+M9. M8 and M9 carry power only, and the block routes signals on M1 to M7,
+so no chip signal may cross the block.
+
+The static drop inside the block is held to 3% per rail at 1.25 times the
+peak-run power, counted from the bumps. It is shared as 1.8% at the top
+level and 0.6% inside a partition at the peak-run power itself. The drop in
+the package and in the bumps themselves lies outside this share.
+
+5. Ports
+========
+
+5.1 Register port
+-----------------
+
+The register port is a four-phase request/acknowledge interface on
+``reg_clk``. The request, write flag, address and write data are held from
+the rise of ``reg_req`` until ``reg_ack`` is seen high. ``reg_ack`` falls
+after ``reg_req`` falls, and the next request may rise once ``reg_ack`` is
+seen low. An access takes about 12 ``reg_clk`` cycles and completes in the
+core domain. Ports, budgets and the register map are given in the interface
+specification, sections 2.5 and 3.
+
+Writing the 272 weight fields of each of the eight lanes takes about
+131 us, more than one slot of 125 us, so the weights of all four carriers
+cannot be replaced in every slot. Within one slot, about seven lanes can be
+reloaded, or all four partitions at once through the broadcast window when
+they share their weights.
+
+5.2 Ingress and egress
+----------------------
+
+A tone is offered as two beats, with ``ing{c}_sos`` on the first beat of
+tone 0. After reset or enable, ingress discards beats until a symbol start.
+``ing{c}_ready`` is low while the carrier is disabled, the FIFO is full,
+the BIST is busy or the core is in reset. Egress stream ``k`` carries
+carrier ``k / 2`` and lane ``k mod 2``, and ``eg{k}_valid`` holds with its
+tag and data until the transfer.
+
+5.3 Rotation port
+-----------------
+
+The IFFT neighbour takes its sample rotations from the rotation port. Each
+word carries the 16 rotations of one carrier and is valid for one cycle.
+The port has no ready, so the neighbour must take the word in that cycle.
+A word applies from the carrier's next egress sample with tag bit 4 set,
+not from its arrival. It is sent when tone 0 of its symbol leaves the FIFO,
+ahead of that sample, and can arrive while the last samples of the
+previous symbol are still leaving, for example while egress is held not
+ready. The neighbour must therefore keep one pending word per carrier.
+Words that fall due together leave lowest carrier first, one per cycle.
+Each rotation lies between 0 and ``ROT_MAX``, which is at most 72.
+
+6. Test
+=======
+
+6.1 Scan
+--------
+
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
+with at most 1,600 flops each. They shift on ``scan_clk`` at up to 100 MHz
+with ``test_mode`` and ``scan_en`` high. ``test_mode`` switches ``clk``
+and ``reg_clk`` to ``scan_clk`` through static muxes, so it may change only
+while these clocks are held. ``scan_en`` also drives the test enable of
+each clock gate. In functional operation and during the BIST both pins
+must be held low.
+
+6.2 Test access port and BIST
+-----------------------------
+
+The test access port follows IEEE 1149.1 and is reset by ``trst_n``. Its
+instructions and data registers are given in the interface specification,
+section 5. The manufacturer field of the IDCODE is 0 and is left for chip
+integration to assign. A BIST run tests any of the 20
+SRAMs with March C- at the core clock in 2,560 cycles, so ``clk`` must run.
+A start is refused unless every carrier is disabled.
+
+7. Known limitations
+====================
+
+The limitations below are known at hand-off.
+
+- The SRAM Liberty is characterized at the typical corner only, so timing
+  and power figures that rest on it are estimates at SS and FF.
+- The SRAMs have no power views. Each 256x128 macro is assumed to draw
+  3.5 mW and each 256x32 macro 1.5 mW.
+- Scan capture is not timed as a mode of its own.
+- After a symbol shorter than the FIFO, the phase of that symbol is not
+  defined (interface specification, section 4.1).

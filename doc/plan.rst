@@ -1,0 +1,515 @@
+..
+   ==========================================================================
+   plan.rst : design specification of vinita-bfx
+   ==========================================================================
+
+===============================
+vinita-bfx design specification
+===============================
+
+1. Design
+=========
+
+1.1 Structure
+-------------
+
+vinita-bfx applies beam weights and true-time-delay phase ramps to four
+100 MHz carriers of a 400 MHz FR2 radio unit. It is built in ASAP7 with a
+1.0 GHz core clock and has two levels. The top level ``bfx_top`` contains the
+ingress units and their FIFOs, the delay tables and splitter, the egress and
+rotation ports, the register port, the test access port and the BIST engine
+of the FIFOs. Four copies of the hardened partition ``bfx_carrier``
+(``u_carrier0`` to ``u_carrier3``) process one carrier each with two lanes.
+The partition runs on the core clock alone, so all clock-domain crossings
+are placed at the top.
+
+The size is set by ``WEIGHT_WIDTH`` (W), the width of each real component of
+a weight and a phasor. W is 12 and may be moved between 10 and 14 after the
+first synthesis to bring the partition nearest its estimate of 28,000
+cells. With 16,000 cells at the top, the design holds about 128,000 cells
+and 20 SRAMs.
+
+1.2 Data flow
+-------------
+
+A tone arrives at the ingress port of its carrier as two 64-bit beats. The
+ingress unit joins them into a 128-bit tone word and writes it into the
+carrier's FIFO SRAM, which absorbs fronthaul jitter. The FIFO passes one
+tone word at a time to the partition, where both lanes take the same word.
+For each of its eight subarrays in turn a lane selects the layer,
+interpolates the weight, forms the phasor from the subarray's phase
+accumulator and multiplies the data by the combined weight (interface
+specification, section 1.3). Each lane writes its samples into an output
+FIFO, which drives one egress stream through the top. When a symbol starts
+at ingress, the top sends the carrier's 16 slopes to the partition over the
+slope bus and saves the 16 rotations for the IFFT neighbour. Both come from
+the delay split, which is made from the table and ``ROT_MAX`` as they
+stand at the symbol start.
+
+1.3 Throughput and buffering
+----------------------------
+
+A lane spends one cycle on each of its eight subarrays, so a tone takes 8
+cycles and a symbol 6,336 of the 8,920 cycles of a symbol period. The
+remaining 2,584 cycles (29%) let the FIFO drain after a burst. Ingress
+accepts one beat per cycle, one tone per 2 cycles, which is four times the
+lane rate.
+
+Lanes issue a tone only when both output FIFOs have room for all samples in
+flight. The pipelines therefore never stall and the two lanes stay in
+lockstep. Each output FIFO must hold at least a tone's eight samples plus
+the contents of the lane pipeline (16 samples for eight stages) to avoid a
+bubble at each tone boundary while egress ready is high.
+
+The FIFO holds 256 tones, fewer than the 792 of a symbol, so tone 0 of a
+symbol has left the FIFO before tone 0 of the next symbol is written. One
+register for the address of the pending symbol start, one saved rotation
+word per carrier and one set of shadow slopes per partition are enough for
+this reason. The start register is needed because a tone word fills all
+128 bits of the FIFO. A full FIFO holds 2,048 cycles of lane work.
+
+2. Lane pipeline
+================
+
+2.1 Stages
+----------
+
+The lane pipeline is planned in the eight stages below. The partition may
+lengthen it within its share of the latency budget.
+
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+1      phase accumulator update, phasor address, weight select
+2      phasor SRAM read
+3      quadrant swap and negation, interpolation multiply
+4      interpolation add
+5      w * p partial products
+6      w * p sum, rounding and saturation to W + 1 bits
+7      x * c partial products
+8      x * c sum, rounding and saturation to 16 bits
+=====  ==============================================================
+
+A subarray's phase accumulator is updated in the one cycle in which the
+lane visits that subarray. This update is fixed by the architecture at one
+cycle and is not pipelined.
+
+2.2 Latency budget
+------------------
+
+Latency is defined in the interface specification, section 1.5, and may not
+exceed 26 cycles. With the first beat accepted at edge 0, the planned budget
+is given below.
+
+===================================================================  ======  ====
+Step                                                                 Cycles  Edge
+===================================================================  ======  ====
+second beat and tone assembly                                        2       2
+FIFO write, read and output register                                 3       5
+transfer to the partition (strip register for carriers 2 and 3)      2       7
+lane pipeline, first subarray                                        8       15
+output FIFO and egress registers (strip register for carriers 0, 1)  2       17
+remaining seven subarrays                                            7       24
+===================================================================  ======  ====
+
+Each carrier passes one strip register, on the side where its bus runs
+along a die edge (section 5.4). The levels are held to the shares below,
+which sum to 26 cycles and leave 2 cycles above the plan.
+
+============  ===================  =================================  ======
+Share         From                 To                                 Cycles
+============  ===================  =================================  ======
+top ingress   first beat accepted  tone offered on ``tone_valid``     7
+partition     tone taken           eighth sample on ``out{l}_valid``  16
+top egress    ``out{l}_valid``     ``eg{k}_valid``                    3
+============  ===================  =================================  ======
+
+2.3 Slope bus and rotation
+--------------------------
+
+Tone 0 reaches the lanes at edge 7 in the budget, and subarrays j and 8 + j
+are first visited at edge 7 + j. The top places pair j on the slope bus in
+the (j + 1)-th cycle after the acceptance (interface specification, section
+6.2), so the pair is in the shadow registers by edge 2 + j, five cycles
+before its visit. The split needs only a 7-bit comparison of ``d[15:9]``
+with ``ROT_MAX`` and a 14-bit negation for each entry, which fits the cycle
+in which the pair is sent.
+
+The rotation word of a symbol is captured when its first beat is accepted
+and sent when its tone 0 leaves the FIFO (interface specification, section
+2.4). In the budget this happens at edge 5, and four words that fall due
+together are sent by edge 9, eight cycles before the first egress sample at
+edge 17. The path from the FIFO to egress does not depend on the fill
+level, so neither does the margin. The word can still arrive while the last
+samples of the previous symbol are in the lane pipeline and output FIFOs,
+or held there by egress backpressure, which is why the neighbour applies it
+from the next symbol-start tag.
+
+3. Memories
+===========
+
+All 20 SRAMs are ASAP7 fakeram macros behind the wrappers
+``bfx_sram_256x128`` and ``bfx_sram_256x32``, which also contain the BIST
+multiplexers. They are listed below.
+
+============  ===============  ============  =====  ==========================  ==============================
+Memory        Macro            Size (um)     Count  Wrappers                    Access
+============  ===============  ============  =====  ==========================  ==============================
+ingress FIFO  fakeram_256x128  16.72 x 84.0  4      ``u_fifo_sram``             write per 2, read per 8 cycles
+weights       fakeram_256x128  16.72 x 84.0  8      ``u_wsram0``, ``u_wsram1``  68 reads per symbol
+phasor table  fakeram7_256x32  8.36 x 42.0   8      ``u_psram0``, ``u_psram1``  read per cycle while running
+============  ===============  ============  =====  ==========================  ==============================
+
+The FIFO wrappers sit in ``u_ingress0`` to ``u_ingress3`` and the others in
+each partition. The FIFO SRAM is single-port. Its writes have priority and
+come at most once in two cycles, so a read is served within two cycles.
+The macro Liberty is characterized at the typical corner only, so the
+timing and power figures that rest on it are estimates. The testbench uses the
+project's macro models in ``tb/macros`` because the kit's behavioural model
+ORs written data into the array.
+
+A lane holds 34 groups of eight complex weights, 272 fields of 32 bits.
+Four fields fill a 128-bit word, so a bank is 68 words. The banks are
+placed at words 0 to 67 and 128 to 195, which makes address bit 7 the bank
+bit (interface specification, section 3.4). The lane keeps groups g and
+g + 1 in registers and reads the two words of the next group ahead of each
+group boundary, and the first two groups of the next symbol during the last
+tone. A symbol reads the whole bank once, 68 reads in 6,336 cycles, in
+bursts of at most four words, so a word write waits at most four cycles.
+
+A register access takes about 12 ``reg_clk`` cycles (60 ns), so one lane's
+272 fields are loaded in about 16 us. Loading all eight lanes takes about
+131 us, slightly more than one slot of 14 symbols (125 us).
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are mutually asynchronous. Their ports and frequencies are given
+in the interface specification, section 2.1, and their domains below.
+
+========  ============================================  ==========  ==================
+Clock     Registers                                     Root        Modes
+========  ============================================  ==========  ==================
+clk       partitions, FIFOs, top core, BIST engines     clock mux   func, mbist
+reg_clk   register port front end                       clock mux   func, mbist
+tck       test access port                              pin         func, shift, mbist
+scan_clk  all scanned registers                         both muxes  shift
+========  ============================================  ==========  ==================
+
+Each mux is a ``bfx_clock_mux`` at the clock pin, which selects
+``scan_clk`` while ``test_mode`` is high. The kit has no clock mux cell and
+the mux is static, so ``test_mode`` may change only while both of its
+clocks are held. The crossings are all at the top and are the following:
+
+- the register port's four-phase handshake between ``reg_clk`` and ``clk``,
+  with request and acknowledge synchronized and address and data held,
+- the TAP's BIST request, acknowledge and status between ``tck`` and
+  ``clk``, with the mask held while the request is high,
+- the release of ``rst_n`` and ``reg_rst_n`` into their domains.
+
+4.2 Resets
+----------
+
+Each domain has a separate reset, as listed below. Minimum lengths and the
+effect of each reset alone are given in the interface specification,
+section 4.3.
+
+=========  =======  ==============================================  ===========================
+Reset      Domain   Path                                            Registers
+=========  =======  ==============================================  ===========================
+rst_n      clk      asynchronous at the pin, synchronized at top    synchronous reset, scanned
+reg_rst_n  reg_clk  asynchronous at the pin, synchronized at top    synchronous reset, scanned
+trst_n     tck      asynchronous reset of the TAP flops             ``DFFASRHQNx1``, not scanned
+=========  =======  ==============================================  ===========================
+
+The core and register port logic resets synchronously because the ASAP7
+scan flop has no asynchronous reset. The TAP uses flops with an
+asynchronous reset, outside the chains, because IEEE 1149.1 requires
+``trst_n`` to act while ``tck`` is stopped.
+
+4.3 Modes
+---------
+
+The design is timed in the three modes below, whose names the sign-off
+limits use.
+
+=====  =================  =============================================================
+Mode   Clocks             Case analysis
+=====  =================  =============================================================
+func   clk, reg_clk, tck  ``test_mode`` = 0, ``scan_en`` = 0
+shift  scan_clk, tck      ``test_mode`` = 1, ``scan_en`` = 1
+mbist  clk, reg_clk, tck  ``test_mode`` = 0, ``scan_en`` = 0, BIST multiplexers selected
+=====  =================  =============================================================
+
+All port budgets hold in func and mbist, and the scan budget in shift.
+
+5. Floorplan
+============
+
+5.1 Partition size
+------------------
+
+Utilization counts cells and macros over the core area, so the partition
+core follows from the expression below, where ``a_cell`` is the mean cell
+area.
+
+.. code-block:: text
+
+   A_core  = (N_cells * a_cell + A_macro) / 0.54
+   A_macro = 2 * 16.72 * 84.0 + 2 * 8.36 * 42.0 = 3,511 um^2
+
+A planned partition of 150 by 90 um (13,500 um^2, taken as its core) holds
+28,000 cells at a mean area of up to 0.135 um^2. The mean cell area is to be
+confirmed by the first synthesis. The height is set by the 84 um weight
+SRAMs standing full height, so a change of area moves the width. The
+outline below holds a partition up to 156 um wide (a mean cell area of up
+to 0.145 um^2), with the east strip narrowed to 25 um, before W has to be
+reduced.
+
+5.2 Outline
+-----------
+
+The top outline is 400 by 250 um (1.6:1). The bumps lie on a 50 um grid,
+and an outline that is a multiple of 50 um keeps a 25 um bump margin on
+all four edges, which gives each M9 strap bumps of its net (section 7).
+The 2 x 2 partition array with 12 um channels is 312 by 192 um. The west
+strip must hold two columns of FIFO macros with their pin access, about
+45 um, so a width of 350 um is too small and 400 um is the next multiple of
+50. A height of 250 um then gives the 1.6:1 ratio. At the mean cell area
+above, the top's cells and FIFOs take about 7,800 um^2 of the 40,000 um^2
+outside the array, so the outline is set by the array and the bump grid
+rather than by the top's logic.
+
+5.3 Placement
+-------------
+
+The partitions, strips and channels are placed as below. Coordinates are in
+um from the southwest corner of the die.
+
+==================  ==========  ===========  ==================================================
+Object              Origin      Orientation  Contents
+==================  ==========  ===========  ==================================================
+``u_carrier0``      (50, 142)   R0           carrier 0, northwest
+``u_carrier1``      (50, 40)    MX           carrier 1, southwest
+``u_carrier2``      (212, 142)  R0           carrier 2, northeast
+``u_carrier3``      (212, 40)   MX           carrier 3, southeast
+west strip          (0, 0)      50 wide      ingress units, FIFO macros, clock root
+east strip          (362, 0)    38 wide      egress registers, rotation
+south strip         (50, 0)     40 high      register port, TAP, BIST control, delay tables
+north strip         (50, 232)   18 high      carrier 2 tone bus, carrier 0 egress
+vertical channel    (200, 40)   12 wide      carrier 2 and 3 tone buses, carrier 0 and 1 egress
+horizontal channel  (50, 130)   12 high      clock trunk, partition control
+==================  ==========  ===========  ==================================================
+
+The south copies are mirrored so that the clock and control edge of each
+partition faces the horizontal channel. The two channels cross at
+(206, 136), near the die centre.
+
+5.4 Pins and routes
+-------------------
+
+The top pins are placed on the edges below, which leaves an average pitch
+of 0.58 um or more on any edge.
+
+================  ======================================  ====
+Edge              Interfaces                              Pins
+================  ======================================  ====
+west              ingress, carriers 0 to 3                268
+east              egress streams 0 to 7, rotation         427
+south             register port, test access port, scan   133
+southwest corner  ``clk``, ``rst_n``                      2
+================  ======================================  ====
+
+A partition placed R0 has its tone input (131 pins) on the west edge, its
+lane outputs (78 pins) on the east edge, and clock, reset, configuration,
+slope bus, status, BIST and scan (151 pins) on the south edge, with ``clk``
+in the middle.
+
+Partitions route on M1 to M6 and top signals on M1 to M7. M7 runs
+vertically, so a top signal can cross a partition only from north to south,
+and the east-west top buses run in the north and south strips. Carrier 2's
+tone bus runs along the north strip and carrier 3's along the south strip,
+then down or up the vertical channel to the partition's west edge. The
+egress of carriers 0 and 1 takes the reverse route to the east strip.
+Control from the south strip crosses the south partitions on M7 into the
+horizontal channel.
+
+A 12 um channel offers 770 tracks in each direction (M3, M5 and M7 at 36,
+48 and 64 nm vertically, M2, M4 and M6 horizontally). Each half of the
+vertical channel carries one tone bus and one egress pair, 209 signals or
+27% of its tracks.
+
+5.5 Macros
+----------
+
+The fakeram pins are all on one edge on M4, and the obstructions cover M1
+to M4 only, so M5 and M6 cross the macros. No macro is rotated by 90
+degrees. In a partition placed R0, ``u_wsram0`` stands full height against
+the west core edge, mirrored (MY) so that its pins face east, and
+``u_wsram1`` stands against the east core edge (R0) with its pins facing
+west. The lane logic lies between them as one region. Each phasor SRAM lies
+beside its lane's weight SRAM toward the control edge, with its pins facing
+the lane's phase logic. The tone input and lane output pins reach over the
+weight SRAMs on M6.
+
+The four FIFO macros stand in two columns of two in the west strip, all
+mirrored (MY) so that their pins face east. The east column holds carriers
+0 and 1 beside their partitions, and the west column carriers 2 and 3,
+whose buses leave between the columns for the north and south strips.
+
+6. Clock tree
+=============
+
+The core clock enters at the southwest corner beside the clock generator.
+Its trunk runs east along the south strip and up the vertical channel to
+the channel crossing, 342 um from the pin, then west and east along the
+horizontal channel to the partition clock pins at (125, 130), (125, 142),
+(287, 130) and (287, 142), 87 um from the crossing. The trunk is routed on
+M6 and M7. The top's register groups branch from the trunk at the crossing,
+with a delay matched to that of the partitions. The planned budgets at the
+SS corner are given below.
+
+======================================================  =======  ======
+Segment                                                 Planned  Limit
+======================================================  =======  ======
+corner pin to channel crossing                          200 ps
+crossing to partition clock pins                        60 ps
+partition pin to registers and SRAM clock pins          250 ps
+insertion                                               510 ps   595 ps
+skew of all registers of both levels, without derating  60 ps    100 ps
+======================================================  =======  ======
+
+Two registers share the trunk up to the crossing, and the path they do not
+share is at most 60 + 250 = 310 ps. A 5% OCV derate, late on one path and
+early on the other, adds 2 x 0.05 x 310 = 31 ps, for a derated skew of about
+91 ps. The late derate raises the insertion to 536 ps. A top register group
+that branched near the root would share only about 30 ps with the
+partitions and would add about 48 ps instead, which is why the groups
+branch at the crossing.
+
+7. Power grid
+=============
+
+VDD and VSS bumps stand on a 50 um checkerboard over the whole die. Bump
+(i, j) is placed at (25 + 50i, 25 + 50j) um for i = 0 to 7 and j = 0 to 4,
+with VDD where i + j is even, which gives 20 bumps per rail.
+
+M9 straps run vertically at x = 12.5 + 25k for k = 0 to 15, with VDD on
+even k. Each bump's M9 pad joins the strap of the same net 12.5 um to the
+west (VDD) or east (VSS), and each strap is fed by two or three bumps. M8
+straps run horizontally at the same 25 um pitch, and M8 and M9 carry power
+only. M7 straps carry the supply down to the partitions' M6 straps, which
+are the partition supply pins, and to the top's M5 and M6 straps and rails.
+Sign-off feeds each rail at its bumps.
+
+The limit is 3% static drop per rail at 1.25 times the peak-run power. Drop
+is linear in current, so the limit is 2.4% at the peak-run power itself.
+The drops of the two levels add and are shared as below, at the SS supply
+of 0.63 V.
+
+===========================================  ======  ========  =============
+Level                                        At 1x   At 1.25x  At 1.25x (mV)
+===========================================  ======  ========  =============
+top, bumps to partition pins and top cells   1.8%    2.25%     14.2
+partition, supply pins to cells              0.6%    0.75%     4.7
+sum                                          2.4%    3.0%      18.9
+===========================================  ======  ========  =============
+
+The top carries the current of all four partitions laterally between bumps
+50 um apart, while a partition is fed from above over its whole area. The
+partition's M5 and M6 straps compete with the multipliers for tracks, so
+they are kept as sparse as its 0.6% allows.
+
+The activity of the testbench's workload run is the peak load for power and
+IR. The SRAMs have no power views, so each 256x128 macro is counted at
+3.5 mW and each 256x32 at 1.5 mW, their figures at one access per cycle.
+This gives 54 mW for the 20 macros and is conservative for the FIFO and
+weight SRAMs, which are accessed less often. The project's IR script
+reports the drop of both levels at 1.25 times peak and their sum, with
+maps.
+
+8. Test
+=======
+
+Scan uses 20 chains, four in each partition and four in the top, with at
+most 1,600 flops each. A level therefore holds up to 6,400 scanned flops,
+to be confirmed against the flop count of the first synthesis, and a load
+at 100 MHz takes 16 us. The chains are stitched after placement. The TAP
+and the first stage of each synchronizer are not scanned, and the test
+enable of each clock gate is tied to ``scan_en``.
+
+Each partition's engine ``u_mbist`` runs March C- on its four SRAMs at the
+core clock, and the top's engine runs it on the four FIFOs. A run takes
+2,560 cycles, with all selected SRAMs in parallel. The engines are driven
+through the TAP alone (interface specification, section 5). The BIST is
+timed in the mbist mode and simulated on the final netlist.
+
+9. Verification
+===============
+
+A Python reference model, bit-exact with the interface specification, comes
+before the RTL and generates the vectors in ``tests/cases/vectors``. The
+model tests in ``tests/test_model.py`` hold it against independent
+computations, such as the phase of each IFFT bin. The self-checking
+top-level testbench is written from the specifications independently of
+the RTL, tests the partition where it stands in the top, and runs on the
+RTL and the netlists. Its runs are listed below.
+
+============  ===========================================================================
+Run           Checks
+============  ===========================================================================
+workload      peak load: full FIFOs, lanes back to back on full-scale random data, weight reload
+latency       uncontended latency of each tone
+vectors       all egress samples and rotation words against the model's vectors
+config        registers, broadcast, refusals and the collisions of interface section 4.2
+bank_swap     swaps requested in the last tone, while idle and at first enable, layer map
+delay_split   split limits, delays changed between symbols, r = 511 to 0, aligned symbol starts
+sos_errors    symbol starts at every FIFO fill level, early and missing starts, reset mid-tone
+backpressure  one egress stream held not ready
+reset_alone   each reset alone in mid-traffic, and an access in the first cycle after it
+reset_all     all resets at minimum length, from a random state and across a register transfer
+mbist         all 20 SRAMs through the TAP, a start during traffic, ``trst_n`` with ``tck`` stopped
+mbist_fault   a fault injected through the SRAM model is reported in its fail bit
+============  ===========================================================================
+
+Two runs print the figures below, and no other run prints them.
+
+========  ===========================  ===============================================  ==========
+Run       Figure                       Measured                                         Required
+========  ===========================  ===============================================  ==========
+workload  ``FIGURE symbol_cycles N``   first egress sample of a symbol to the next one  6,336
+latency   ``FIGURE latency_cycles N``  largest latency (interface section 1.5)          26 at most
+========  ===========================  ===============================================  ==========
+
+Further checks are a scan shift simulation through each chain and a short
+four-state simulation in which no control output is unknown after reset.
+
+10. Sign-off
+============
+
+Sign-off is the installed ``signoff`` command with one configuration per
+level, ``bfx_top`` and ``bfx_carrier``, under the specification's limits.
+The targets are listed below.
+
+===========================================  ==========================  ==================
+Target                                       Limit                       Checked by
+===========================================  ==========================  ==================
+setup at SS 0.63 V 100 C with 5% OCV         all clocks, all modes       sign-off
+hold at SS and FF                            no violation                sign-off
+clock uncertainty                            30 ps setup, 10 ps hold     constraints
+port budgets                                 interface section 2         sign-off
+insertion and skew across both levels        595 ps, 100 ps              project script
+static IR drop per rail at 1.25x peak        3%, shared in section 7     sign-off, script
+SLVT share                                   28% of cells                project script
+partition utilization at start               54%                         project script
+channels between partitions                  12 um                       project script
+outline, pin sides, macros, chains           sections 5 and 8            project script
+DRC and LVS                                  stock block's classes only  sign-off
+===========================================  ==========================  ==================
+
+The project's scripts also cover flat timing across both levels. Until a
+clean rebuild passes at both levels, each miss is listed in
+``signoff/pending`` with its figure.
