@@ -566,10 +566,11 @@ below.
    * - bank swap request during the last tone, after the first-group fetch
      - takes effect at the next fetch point (section 3.4)
    * - delay-table write to carrier ``c`` while carrier ``c``'s slopes are
-       being sent (8 cycles after a symbol start), or ``ROT_MAX`` write while
-       any carrier's slopes are being sent
+       being sent (8 cycles after a symbol start)
      - the write waits until the send is complete, so the symbol uses the
-       table and ``ROT_MAX`` as they stood at its start
+       table as it stood at its start
+   * - ``ROT_MAX`` write while a carrier's slopes are being sent
+     - the symbol keeps the ``ROT_MAX`` that stood at its start
    * - BIST start while a carrier is enabled or the BIST is busy
      - refused, ``ERROR[8]`` and the TAP's refused bit set; no SRAM is
        touched
@@ -578,7 +579,10 @@ below.
        and carried the access out
    * - register access in flight when ``rst_n`` asserts
      - carried out after the reset; if the core had already carried it out,
-       it is carried out again on the reset state (which of the two is free)
+       it is carried out again on the reset state (which of the two is free).
+       For an access that the core completed just before the reset took
+       effect, ``reg_ack`` can rise in the first three ``reg_clk`` cycles of
+       the reset, and the access is still carried out again after it
    * - register access in flight when ``reg_rst_n`` asserts
      - ``reg_ack`` falls; the core carries the access out once or not at all
        (free); a request held high after the reset is taken as a new access

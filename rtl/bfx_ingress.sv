@@ -1,0 +1,303 @@
+// ============================================================================
+// bfx_ingress.sv : carrier ingress, tone assembly and FIFO
+// ============================================================================
+
+module bfx_ingress
+  import bfx_pkg::*;
+#(
+  parameter bit TONE_STRIP = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // ingress stream
+  input  logic         ing_valid,
+  output logic         ing_ready,
+  input  logic         ing_sos,
+  input  logic [63:0]  ing_data,
+
+  // partition tone port
+  output logic         tone_valid,
+  input  logic         tone_ready,
+  output logic         tone_sos,
+  output logic [127:0] tone_data,
+
+  // control and events
+  input  logic         carrier_enable,
+  input  logic         bist_busy,
+  output logic         symbol_start,
+  output logic         symbol_leave,
+  output logic         early_error,
+  output logic         missing_error,
+
+  // FIFO BIST port
+  input  logic         bist_sel,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_wbit,
+  input  logic         bist_check,
+  input  logic         bist_ebit,
+  output logic         bist_mismatch
+);
+
+  localparam logic [9:0] LAST_TONE = 10'(TONES);
+  localparam logic [8:0] FULL      = 9'd256;
+
+  // ==========================================================================
+  // Beat decode
+  // ==========================================================================
+
+  logic         enable_q;
+  logic         ready_q;
+  logic         locked;
+  logic [9:0]   tone_count;
+  logic         held_valid;
+  logic         held_sos;
+  logic [63:0]  held_data;
+
+  logic         accept;
+  logic         start_beat;
+  logic         second_beat;
+  logic         first_beat;
+  logic         missing_beat;
+  logic         early_beat;
+  logic         symbol_done;
+
+  assign symbol_done  = (tone_count == LAST_TONE);
+  assign accept       = ing_valid && ready_q && enable_q;
+  assign start_beat   = accept && ing_sos;
+  assign second_beat  = accept && !ing_sos && held_valid;
+  assign first_beat   = accept && !ing_sos && !held_valid && locked && !symbol_done;
+  assign missing_beat = accept && !ing_sos && !held_valid && locked && symbol_done;
+  assign early_beat   = start_beat && locked && !symbol_done;
+
+  assign ing_ready    = ready_q;
+  assign symbol_start = start_beat;
+
+  // ==========================================================================
+  // FIFO state
+  // ==========================================================================
+
+  logic         write_valid;
+  logic         write_sos;
+  logic [127:0] write_data;
+  logic [7:0]   write_addr;
+  logic [7:0]   read_addr;
+  logic [8:0]   stored;
+  logic [8:0]   reserved;
+  logic         start_valid;
+  logic [7:0]   start_addr;
+  logic         read_pending;
+  logic         read_sos;
+  logic         out_valid;
+  logic         out_sos;
+  logic [127:0] out_data;
+  logic         out_taken;
+  logic [127:0] sram_rdata;
+
+  logic         read_issue;
+  logic         read_start;
+
+  // The read waits for an empty output register, so rdata is always taken
+  // in the cycle after the read, before the next access can disturb it.
+  assign read_issue   = (stored != 9'd0) && !write_valid && !read_pending && !out_valid;
+  assign read_start   = read_issue && start_valid && (read_addr == start_addr);
+  assign symbol_leave = read_start;
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  logic         held_valid_next;
+  logic         held_sos_next;
+  logic         start_valid_next;
+  logic         room_next;
+  logic         hold_next;
+  logic         new_tone;
+
+  assign new_tone         = (start_beat || first_beat) && !held_valid;
+  assign held_valid_next  = start_beat || first_beat || (held_valid && !accept);
+  assign held_sos_next    = (start_beat || first_beat) ? ing_sos : held_sos;
+  assign start_valid_next = (start_valid && !read_start) || (write_valid && write_sos);
+
+  // A beat that starts a tone leaves the beat register full, and a full beat
+  // register already admits the next beat, so the count only needs the read.
+  assign room_next = held_valid_next || (reserved != FULL) || read_issue;
+
+  // A symbol start taken while the previous tone 0 is still in the FIFO is
+  // held until that tone has left, because only one start address is kept.
+  assign hold_next = held_valid_next && held_sos_next && start_valid_next;
+
+  // ==========================================================================
+  // Beat and tone registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q      <= 1'b0;
+      early_error   <= 1'b0;
+      missing_error <= 1'b0;
+    end else begin
+      enable_q      <= carrier_enable;
+      early_error   <= early_beat;
+      missing_error <= missing_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable_q) begin
+      ready_q     <= 1'b0;
+      locked      <= 1'b0;
+      tone_count  <= '0;
+      held_valid  <= 1'b0;
+      held_sos    <= 1'b0;
+      write_valid <= 1'b0;
+      write_sos   <= 1'b0;
+    end else begin
+      ready_q     <= !bist_busy && room_next && !hold_next;
+      held_valid  <= held_valid_next;
+      held_sos    <= held_sos_next;
+      write_valid <= second_beat;
+      write_sos   <= second_beat && held_sos;
+
+      if (start_beat) begin
+        locked <= 1'b1;
+      end else if (missing_beat) begin
+        locked <= 1'b0;
+      end
+
+      if (start_beat) begin
+        tone_count <= '0;
+      end else if (second_beat) begin
+        tone_count <= tone_count + 10'd1;
+      end
+    end
+  end
+
+  // The tone word is written in the cycle after its second beat, so it
+  // needs no load enable.
+  always_ff @(posedge clk) begin
+    if (start_beat || first_beat) begin
+      held_data <= ing_data;
+    end
+    write_data <= {ing_data, held_data};
+  end
+
+  // ==========================================================================
+  // FIFO pointers and start address
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable_q) begin
+      write_addr   <= '0;
+      read_addr    <= '0;
+      stored       <= '0;
+      reserved     <= '0;
+      start_valid  <= 1'b0;
+      start_addr   <= '0;
+      read_pending <= 1'b0;
+      read_sos     <= 1'b0;
+    end else begin
+      read_pending <= read_issue;
+      read_sos     <= read_start;
+      start_valid  <= start_valid_next;
+      reserved     <= reserved + 9'(new_tone) - 9'(read_issue);
+
+      if (write_valid) begin
+        write_addr <= write_addr + 8'd1;
+        stored     <= stored + 9'd1;
+      end else if (read_issue) begin
+        read_addr  <= read_addr + 8'd1;
+        stored     <= stored - 9'd1;
+      end
+
+      if (write_valid && write_sos) begin
+        start_addr <= write_addr;
+      end
+    end
+  end
+
+  bfx_sram_256x128 u_fifo_sram (
+    .clk           (clk),
+    .ce            (write_valid || read_issue),
+    .we            (write_valid),
+    .addr          (write_valid ? write_addr : read_addr),
+    .wdata         (write_data),
+    .rdata         (sram_rdata),
+    .bist_sel      (bist_sel),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wbit     (bist_wbit),
+    .bist_check    (bist_check),
+    .bist_ebit     (bist_ebit),
+    .bist_mismatch (bist_mismatch)
+  );
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable_q) begin
+      out_valid <= 1'b0;
+      out_sos   <= 1'b0;
+    end else if (read_pending) begin
+      out_valid <= 1'b1;
+      out_sos   <= read_sos;
+    end else if (out_taken) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      out_data <= sram_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Strip register toward the partition
+  // ==========================================================================
+
+  if (TONE_STRIP) begin : g_strip
+
+    logic         strip_valid;
+    logic         strip_sos;
+    logic [127:0] strip_data;
+
+    assign out_taken = out_valid && !strip_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !enable_q) begin
+        strip_valid <= 1'b0;
+        strip_sos   <= 1'b0;
+      end else if (out_taken) begin
+        strip_valid <= 1'b1;
+        strip_sos   <= out_sos;
+      end else if (tone_ready) begin
+        strip_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_taken) begin
+        strip_data <= out_data;
+      end
+    end
+
+    assign tone_valid = strip_valid;
+    assign tone_sos   = strip_sos;
+    assign tone_data  = strip_data;
+
+  end else begin : g_direct
+
+    assign out_taken  = out_valid && tone_ready;
+    assign tone_valid = out_valid;
+    assign tone_sos   = out_sos;
+    assign tone_data  = out_data;
+
+  end
+
+endmodule
