@@ -18,7 +18,7 @@ the ports and registers of the top level ``bfx_top`` and of the partition
 Unless stated otherwise, every number is decimal, every bus is little endian
 (bit 0 is the least significant), every signed quantity is two's complement,
 and ``W`` is the weight width ``WEIGHT_WIDTH`` of the package ``bfx_pkg``
-(12 in this release).
+(14 in this release).
 
 1. Normal operation
 ===================

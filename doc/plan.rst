@@ -24,10 +24,12 @@ The partition runs on the core clock alone, so all clock-domain crossings
 are placed at the top.
 
 The size is set by ``WEIGHT_WIDTH`` (W), the width of each real component of
-a weight and a phasor. W is 12 and may be moved between 10 and 14 after the
-first synthesis to bring the partition nearest its estimate of 28,000
-cells. With 16,000 cells at the top, the design holds about 128,000 cells
-and 20 SRAMs.
+a weight and a phasor. The accepted range is 10 to 14. The first synthesis
+gave 16,912, 18,770 and 21,064 partition cells at W of 10, 12 and 14, so W
+is 14, the width nearest the estimate of 28,000 cells. The partition stays
+about a quarter below that estimate, and no logic is added to close the
+gap. The top holds about 17,100 cells of its own against an estimate of
+16,000, so the design holds about 101,000 cells and 20 SRAMs.
 
 1.2 Data flow
 -------------

@@ -5,7 +5,7 @@
 package bfx_pkg;
 
   // weight and phasor component width, Q1.(W-1)
-  localparam int WEIGHT_WIDTH = 12;
+  localparam int WEIGHT_WIDTH = 14;
 
   // symbol geometry
   localparam int TONES         = 792;

@@ -469,7 +469,8 @@ def test_streams_against_float():
 
             real = bfx.to_signed(data, 16)
             imag = bfx.to_signed(data >> 16, 16)
-            tolerance = 1 + (abs(sample.real) + abs(sample.imag)) * 4 / scale
+            # K[k] carries 10 fraction bits, whatever the weight width
+            tolerance = 1 + (abs(sample.real) + abs(sample.imag)) * (4 / scale + 1 / 1024)
             assert abs(real - min(32767, max(-32768, output.real))) <= tolerance, f"s {s} t {t}"
             assert abs(imag - min(32767, max(-32768, output.imag))) <= tolerance, f"s {s} t {t}"
 
