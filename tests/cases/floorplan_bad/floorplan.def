@@ -1,3 +1,7 @@
+# ============================================================================
+# floorplan.def : carrier floorplan that misses its targets
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,7 @@
+# ============================================================================
+# placed.def : placed carrier that misses its floorplan targets
+# ============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,201 @@
+# ============================================================================
+# Makefile : vinita-bfx from RTL to placed partition and top
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDEXPANSION:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD        ?= build
+FLOW_HOME    ?= /opt/orfs/flow
+SIGNOFF      ?= signoff
+SIGNOFF_HOME ?= /opt/signoff
+OPENROAD     ?= openroad
+PYTHON       ?= python3
+STAMP        := $(PYTHON) flow/stamp.py
+
+# ---------------------------------------------------------------- kit
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VT_FLAVOURS  := R L SL
+CELL_GROUPS  := AO INVBUF OA SIMPLE SEQ
+
+TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS       := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIB_FILES       := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+                     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))
+MACRO_LEFS      := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
+MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# DFFHQx4 has no scan twin, and scan flops come in only by the swap after
+# the floorplan.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQx4*
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES MACRO_LEFS MACRO_LIB_FILES
+
+# ---------------------------------------------------------------- levels
+
+LEVELS := bfx_carrier bfx_top
+
+bfx_carrier_RTL       := rtl/bfx_pkg.sv \
+                         $(wildcard rtl/bfx_sram_*.sv) \
+                         rtl/bfx_clock_gate.sv \
+                         $(wildcard rtl/bfx_mbist.sv) \
+                         $(wildcard rtl/bfx_lane*.sv) \
+                         $(wildcard rtl/bfx_carrier*.sv)
+bfx_carrier_SDC       := constraints/bfx_carrier.flow.sdc
+bfx_carrier_BOXES     :=
+bfx_carrier_SCAN_OUT  := scan_out
+bfx_carrier_BLOCKS    :=
+bfx_carrier_CLOCKS    := clk
+
+bfx_top_RTL           := rtl/bfx_pkg.sv \
+                         $(filter-out rtl/bfx_pkg.sv,$(wildcard rtl/*.sv))
+bfx_top_SDC           := constraints/bfx_top.flow.sdc
+bfx_top_BOXES         := bfx_carrier
+bfx_top_SCAN_OUT      := scan_out
+bfx_top_BLOCKS        := bfx_carrier
+bfx_top_CLOCKS        := clk reg_clk tck scan_clk
+
+# views of the placed partition, on which the top is laid out
+block_lefs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
+block_libs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_ss.lib)
+
+# environment of a layout stage of level $(1)
+layout_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl \
+              SDC_FILE=$($(1)_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+              BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIB_FILES="$(call block_libs,$(1))"
+
+# ---------------------------------------------------------------- targets
+
+.PHONY: all carrier top ci-flow check-floorplan-case clean FORCE
+FORCE:
+
+all: carrier top
+
+carrier: $(BUILD)/bfx_carrier/place.odb $(BUILD)/bfx_carrier/abstract/bfx_carrier.lef
+top: $(BUILD)/bfx_top/place.odb
+
+# ---------------------------------------------------------------- synthesis
+
+$(BUILD)/%/synth.stamp: FORCE
+	@$(STAMP) $@ $($*_RTL) $($*_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+	  --word "$(SYNTH_VERSION)" --word "$(SYNTH_DONT_USE)" --word "$(LIB_FILES)" \
+	  --word "$($*_BOXES)"
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	mkdir -p $(BUILD)/$*/logs
+	DESIGN=$* RESULTS_DIR=$(BUILD)/$* RTL_FILES="$($*_RTL)" SDC_FILE=$($*_SDC) \
+	SYNTH_BLACKBOXES="$($*_BOXES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" SDC_INCLUDE_DIR=$(SIGNOFF_HOME) \
+	  $(synth_run) > $(BUILD)/$*/logs/synth.log 2>&1 || (tail -20 $(BUILD)/$*/logs/synth.log; exit 1)
+
+# reference of the RTL, without the scan outputs that the stitched netlist drives
+$(BUILD)/%/reference.stamp: FORCE
+	@$(STAMP) $@ $($*_RTL) tools/tools.mk --word "$(SYNTH_VERSION)" --word "$($*_SCAN_OUT)" \
+	  --word "$(LIB_FILES) $(MACRO_LIB_FILES)" --word "$($*_BOXES)"
+
+$(BUILD)/%/reference.v: $(BUILD)/%/reference.stamp
+	mkdir -p $(BUILD)/$*/logs
+	$(call synth_reference,$*,$@,$($*_SCAN_OUT),$($*_BOXES)) $($*_RTL) \
+	  > $(BUILD)/$*/logs/reference.log 2>&1 || (tail -20 $(BUILD)/$*/logs/reference.log; exit 1)
+
+# ---------------------------------------------------------------- layout stages
+
+# Each stage reads the checkpoint of the one before it. A stage is redone
+# when the content of one of its inputs changes, not when only a date does.
+floorplan_INPUT     := synth.v
+pdn_INPUT           := floorplan.odb
+scan_swap_INPUT     := pdn.odb
+global_place_INPUT  := scan_swap.odb
+scan_stitch_INPUT   := global_place.odb
+place_INPUT         := scan_stitch.odb
+
+STAGES := floorplan pdn scan_swap global_place scan_stitch place
+
+define layout_stage
+$(BUILD)/%/$(1).stamp: FORCE | $(BUILD)/%/$$($(1)_INPUT) $$$$(call block_lefs,$$$$*)
+	@$$(STAMP) $$@ $(BUILD)/$$*/$$($(1)_INPUT) flow/$(1).tcl flow/session.tcl \
+	  flow/$$*.cfg.tcl $$($$*_SDC) $$(call block_lefs,$$*) $$(call block_libs,$$*) \
+	  --word "$$(PNR_VERSION)" --word "$$(LAYOUT_DONT_USE)"
+
+$(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
+	$$(call layout_env,$$*) $$(call pnr_run,flow/$(1).tcl,$(BUILD)/$$*/logs/$(1).log) \
+	  > /dev/null 2>&1 || (tail -30 $(BUILD)/$$*/logs/$(1).log; exit 1)
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
+
+# views of the placed partition for the top
+$(BUILD)/%/abstract.stamp: FORCE | $(BUILD)/%/place.odb
+	@$(STAMP) $@ $(BUILD)/$*/place.odb flow/abstract.tcl flow/session.tcl flow/$*.cfg.tcl \
+	  $($*_SDC) --word "$(PNR_VERSION)"
+
+$(BUILD)/%/abstract/bfx_carrier.lef $(BUILD)/%/abstract/bfx_carrier_ss.lib &: $(BUILD)/%/abstract.stamp
+	$(call layout_env,$*) $(call pnr_run,flow/abstract.tcl,$(BUILD)/$*/logs/abstract.log) \
+	  > /dev/null 2>&1 || (tail -30 $(BUILD)/$*/logs/abstract.log; exit 1)
+
+$(BUILD)/%/place.def $(BUILD)/%/place.v: $(BUILD)/%/place.odb
+	@test -f $@
+
+# ---------------------------------------------------------------- checks
+
+# equivalence of the placed netlist with the RTL, scan held off
+$(BUILD)/%/equivalence.stamp: FORCE | $(BUILD)/%/place.v $(BUILD)/%/reference.v
+	@$(STAMP) $@ $(BUILD)/$*/place.v $(BUILD)/$*/reference.v $(BUILD)/$*/synth_stages \
+	  $(EQUIV_JOB) tools/tools.mk --word "$(EQUIV_VERSION)" --word "$($*_CLOCKS)"
+
+$(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
+	rm -f $@
+	$(equiv_run) --design $* --reference $(BUILD)/$*/reference.v --netlist $(BUILD)/$*/place.v \
+	  --stages $(BUILD)/$*/synth_stages --remove-ports "$($*_SCAN_OUT)" --constant scan_en=0 \
+	  $(foreach clock,$($*_CLOCKS),--clock $(clock)) --libs "$(LIB_FILES) $(MACRO_LIB_FILES)" \
+	  --work $(BUILD)/$*/equivalence > $(BUILD)/$*/logs/equivalence.log 2>&1 \
+	  || (tail -30 $(BUILD)/$*/logs/equivalence.log; exit 1)
+	tail -1 $(BUILD)/$*/logs/equivalence.log > $@
+
+# floorplan and scan targets of the placed design
+check_env = DESIGN=$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl BLOCK_LEFS="$(call block_lefs,$(1))"
+
+$(BUILD)/%/check_floorplan.stamp: FORCE | $(BUILD)/%/place.def $(BUILD)/%/floorplan.odb
+	@$(STAMP) $@ $(BUILD)/$*/place.def $(BUILD)/$*/floorplan.def flow/check_floorplan.tcl \
+	  flow/$*.cfg.tcl $(call block_lefs,$*)
+
+$(BUILD)/%/check_floorplan.pass: $(BUILD)/%/check_floorplan.stamp
+	rm -f $@
+	$(call check_env,$*) FLOORPLAN_DEF=$(BUILD)/$*/floorplan.def PLACED_DEF=$(BUILD)/$*/place.def \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl > $(BUILD)/$*/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(BUILD)/$*/logs/check_floorplan.log; test $$status -eq 0
+	tail -1 $(BUILD)/$*/logs/check_floorplan.log > $@
+
+# The check must refuse a floorplan that misses its targets: a pin on the
+# wrong edge, a macro turned by 90 degrees, one chain of four, a scanned
+# synchronizer. A crash does not count as a refusal.
+check-floorplan-case:
+	mkdir -p $(BUILD)
+	$(call check_env,bfx_carrier) FLOORPLAN_DEF=tests/cases/floorplan_bad/floorplan.def \
+	PLACED_DEF=tests/cases/floorplan_bad/placed.def \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/check_floorplan_case.log; test $$status -eq 1
+	for name in start_utilization macro_orientation pin_sides scan_chains synchronizers_unscanned; do \
+	  grep -q "^FAIL $$name " $(BUILD)/check_floorplan_case.log || { echo "not refused: $$name"; exit 1; }; \
+	done
+	grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(BUILD)/check_floorplan_case.log
+
+# ---------------------------------------------------------------- continuous integration
+
+ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
+         $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case $(BUILD)/bfx_top/synth.v
+	$(SIGNOFF) run signoff/bfx_carrier.toml --early $(BUILD)/bfx_carrier/place.def
+	$(SIGNOFF) run signoff/bfx_top.toml --early $(BUILD)/bfx_top/synth.v
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,104 @@
+# ============================================================================
+# bfx_top.cfg.tcl : layout settings of the top level
+# ============================================================================
+
+# ---------------------------------------------------------------- floorplan
+
+# The die is a multiple of the 50 um bump pitch with a 25 um bump margin on
+# every edge. Partitions stand 2 x 2, carrier 0 northwest, 1 southwest, 2
+# northeast and 3 southeast. The south copies are mirrored (MX), so the
+# control edge of every copy faces the mid channel.
+set site_name           asap7sc7p5t
+set die_size            {400.0 250.0}
+set core_margin         {1.08 1.08}
+set macro_halo          2.0
+
+set partition_master    bfx_carrier
+set partition_places {
+  0  {column west  row north  orient R0}
+  1  {column west  row south  orient MX}
+  2  {column east  row north  orient R0}
+  3  {column east  row south  orient MX}
+}
+set channel             10.0
+set south_strip         40.0
+set east_strip          44.0
+
+# FIFO SRAMs of carriers 0 and 1 stand in the column next to the partitions,
+# those of carriers 2 and 3 in the outer column, each in its carrier's row.
+set fifo_sram           fakeram_256x128
+set fifo_columns {
+  0  inner
+  1  inner
+  2  outer
+  3  outer
+}
+set fifo_column_gap     6.0
+
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ---------------------------------------------------------------- pins
+
+set pin_layers {
+  horizontal  M6
+  vertical    M5
+}
+set pin_sides {
+  left    {ing*}
+  right   {eg* rot_*}
+  bottom  {reg_* tck trst_n tms tdi tdo scan_clk scan_en test_mode scan_in* scan_out*}
+}
+set pin_corner          {clk rst_n}
+set pin_corner_offset   4.0
+
+# ---------------------------------------------------------------- power grid
+
+# Bumps stand on a 50 um checkerboard, VDD where i + j is even. M9 straps run
+# between the bump columns and M8 straps between the bump rows, 25 um apart
+# and alternating, so that every bump lies beside a strap of its own net.
+# Offsets count from the core edge to the centre of the first (VDD) strap.
+set supply_pin_layer    M9
+set rail_layers         {M1 M2}
+set rail_width          0.018
+set rail_pitch          0.54
+set straps {
+  M5  {width 0.12   spacing 0.072  pitch 5.4   offset 0.300}
+  M6  {width 0.288  spacing 0.096  pitch 5.4   offset 0.513}
+  M7  {width 0.544  spacing 4.856  pitch 10.8  offset 2.0}
+  M8  {width 1.6    spacing 23.4   pitch 50.0  offset 11.42  starts_with POWER}
+  M9  {width 1.6    spacing 23.4   pitch 50.0  offset 11.42  starts_with POWER}
+}
+set grid_connections {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 {0.078 0.078}}
+  {M7 M8}
+  {M8 M9 {0.114 0.114}}
+}
+set macro_connections   {{M4 M5} {M6 M7 {0.078 0.078}}}
+set bump_pitch          50.0
+set bump_margin         25.0
+set bump_pad            16.0
+
+# ---------------------------------------------------------------- scan
+
+# Chains 0 to 15 are the partitions' own, and the top's are 16 to 19.
+set scan_chains         4
+set scan_first_port     16
+set scan_chain_limit    1600
+set scan_band_height    10.0
+set scan_exclude_clocks {tck}
+set scan_exclude_names  {{(^|\.)meta(\[|\$|$)}}
+set scan_enable_port    scan_en
+set scan_enable_buffer  BUFx4_ASAP7_75t_R
+set scan_enable_leaves  24
+
+# ---------------------------------------------------------------- placement
+
+set signal_layers       {M2 M7}
+set clock_layers        {M4 M7}
+set first_density       0.50
+set place_density       0.55
+set setup_margin        0.0

@@ -1,0 +1,70 @@
+# ============================================================================
+# session.tcl : kit, design and settings of a layout stage
+# ============================================================================
+
+set design  $::env(DESIGN)
+set build   $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+source $::env(LEVEL_CONFIG)
+
+# ---------------------------------------------------------------- kit
+
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES) $::env(BLOCK_LIB_FILES)] {
+    read_liberty $lib
+  }
+}
+
+# The platform's clock wire value is that of the lowest layers. The tree is
+# routed on M5 and above, so clock nets are estimated with M5 instead.
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_wire_values
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ---------------------------------------------------------------- stages
+
+proc open_stage {previous} {
+  global build
+  read_kit
+  read_db $build/$previous.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+# ---------------------------------------------------------------- queries
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "site $name is in no library"
+}
