@@ -146,6 +146,12 @@ $(BUILD)/%/abstract/bfx_carrier.lef $(BUILD)/%/abstract/bfx_carrier_ss.lib &: $(
 $(BUILD)/%/place.def $(BUILD)/%/place.v: $(BUILD)/%/place.odb
 	@test -f $@
 
+# layout picture, drawn by OpenROAD without a display
+$(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
+	$(call layout_env,$*) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/logs/picture.log; exit 1)
+
 # ---------------------------------------------------------------- checks
 
 # equivalence of the placed netlist with the RTL, scan held off
