@@ -1,0 +1,29 @@
+# ============================================================================
+# bfx_top.flow.sdc : top-level constraints for placement and repair
+# ============================================================================
+
+# ---------------------------------------------------------------- clocks
+
+create_clock -name clk      -period 1000  [get_ports clk]
+create_clock -name reg_clk  -period 5000  [get_ports reg_clk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# test_mode stays free here, so every register sees a functional clock and
+# scan_clk together. The clock multiplexers pass only one of them at a time,
+# and no path between the two groups is real.
+set_clock_groups -logically_exclusive -group {clk reg_clk} -group scan_clk
+
+# ---------------------------------------------------------------- margins, ports and crossings
+
+set core_clock     clk
+set register_clock reg_clk
+source [file join [file dirname [info script]] bfx_top.common.tcl]
+
+# ---------------------------------------------------------------- scan ports
+
+# scan_en stays free as well, so the shift paths get their hold repair.
+source [file join [file dirname [info script]] bfx_top.scan.tcl]
+
+# test_mode changes only while every clock is held. Its paths into the select
+# inputs of the clock multiplexers carry no timing.
+set_false_path -from [get_ports test_mode]
