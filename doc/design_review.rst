@@ -23,9 +23,9 @@ Case  Failing case                         Severity  Fix or reason for none     
 R1    Four aligned symbol starts send 64   serious   One 112-bit word per carrier, lowest    delay_split (four symbol
       single rotations up to edge 64,                carrier first within four cycles, now   starts in one cycle, word
       after the first egress samples                 sent as in S5                           before the first sample)
-R2    With an empty FIFO, one slope per    serious   Slopes formed from the table at the     delay_split (delays changed
+R2    With an empty FIFO, one slope per    serious   Slopes formed at the symbol start,      delay_split (delays changed
       cycle arrives after the tone-0                 two slopes per transfer in visit        between symbols with an
-      visit of ten subarrays (0.77 turn              order, pair j by edge 2 + j             empty FIFO)
+      visit of ten subarrays (0.77 turn              order, pair j by edge 3 + j             empty FIFO)
       of error at tone 791)
 R3    A ramp that is zero at tone 0, not   serious   Accumulator starts the symbol at        model tests (per-bin phase),
       at DC, gives a 139 degree step                 -396 * slope mod 2^24                   delay_split (r = 511 to 0

@@ -771,7 +771,8 @@ the cycle after ``cfg_ack`` and stays low for at least one cycle.
 -------------
 
 When the first beat of a symbol is accepted at ingress, the top sends that
-carrier's 16 slopes in eight transfers, pair ``j`` in the ``(j+1)``-th cycle
-after the acceptance. The partition keeps one shadow slope for each
+carrier's 16 slopes in eight transfers, pair ``j`` in the ``(j+2)``-th cycle
+after the acceptance, at least four cycles before the lanes first visit
+subarrays ``j`` and ``8 + j``. The partition keeps one shadow slope for each
 subarray. A subarray's slope and start value take effect at its tone-0
 visit; until then the symbol in progress keeps the slopes it started with.

@@ -129,13 +129,15 @@ top egress    ``out{l}_valid``     ``eg{k}_valid``                    3
 2.3 Slope bus and rotation
 --------------------------
 
-Tone 0 reaches the lanes at edge 7 in the budget, and subarrays j and 8 + j
-are first visited at edge 7 + j. The top places pair j on the slope bus in
-the (j + 1)-th cycle after the acceptance (interface specification, section
-6.2), so the pair is in the shadow registers by edge 2 + j, five cycles
-before its visit. The split needs only a 7-bit comparison of ``d[15:9]``
-with ``ROT_MAX`` and a 14-bit negation for each entry, which fits the cycle
-in which the pair is sent.
+Tone 0 reaches the lanes at edge 7 at the latest, and subarrays j and
+8 + j are first visited j cycles after tone 0. The top places pair j on the
+slope bus in the (j + 2)-th cycle after the acceptance (interface
+specification, section 6.2), so each pair reaches its shadow registers
+ahead of its first visit in every budget that the latency allows. The
+delay_split run checks this with an empty FIFO and delays changed between
+symbols. The split needs only a 7-bit comparison of ``d[15:9]`` with
+``ROT_MAX`` and a 14-bit negation for each entry, and the pair is selected
+before the comparison so that it fits one cycle.
 
 The rotation word of a symbol is captured when its first beat is accepted
 and sent when its tone 0 leaves the FIFO (interface specification, section

@@ -45,11 +45,35 @@ module bfx_ingress
   localparam logic [8:0] FULL      = 9'd256;
 
   // ==========================================================================
-  // Beat decode
+  // Port registers
   // ==========================================================================
 
   logic         enable_q;
   logic         ready_q;
+  logic         port_valid;
+  logic         port_sos;
+  logic [63:0]  port_data;
+
+  assign ing_ready = ready_q;
+
+  // Every beat is registered at the port and decoded in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable_q) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= ing_valid && ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_sos  <= ing_sos;
+    port_data <= ing_data;
+  end
+
+  // ==========================================================================
+  // Beat decode
+  // ==========================================================================
+
   logic         locked;
   logic [9:0]   tone_count;
   logic         held_valid;
@@ -65,23 +89,19 @@ module bfx_ingress
   logic         symbol_done;
 
   assign symbol_done  = (tone_count == LAST_TONE);
-  assign accept       = ing_valid && ready_q && enable_q;
-  assign start_beat   = accept && ing_sos;
-  assign second_beat  = accept && !ing_sos && held_valid;
-  assign first_beat   = accept && !ing_sos && !held_valid && locked && !symbol_done;
-  assign missing_beat = accept && !ing_sos && !held_valid && locked && symbol_done;
+  assign accept       = port_valid && enable_q;
+  assign start_beat   = accept && port_sos;
+  assign second_beat  = accept && !port_sos && held_valid;
+  assign first_beat   = accept && !port_sos && !held_valid && locked && !symbol_done;
+  assign missing_beat = accept && !port_sos && !held_valid && locked && symbol_done;
   assign early_beat   = start_beat && locked && !symbol_done;
 
-  assign ing_ready    = ready_q;
   assign symbol_start = start_beat;
 
   // ==========================================================================
   // FIFO state
   // ==========================================================================
 
-  logic         write_valid;
-  logic         write_sos;
-  logic [127:0] write_data;
   logic [7:0]   write_addr;
   logic [7:0]   read_addr;
   logic [8:0]   stored;
@@ -96,12 +116,18 @@ module bfx_ingress
   logic         out_taken;
   logic [127:0] sram_rdata;
 
+  logic         write_tone;
+  logic         write_start;
   logic         read_issue;
   logic         read_start;
 
+  // A tone is written in the cycle in which its second beat is decoded.
+  assign write_tone  = second_beat;
+  assign write_start = second_beat && held_sos;
+
   // The read waits for an empty output register, so rdata is always taken
   // in the cycle after the read, before the next access can disturb it.
-  assign read_issue   = (stored != 9'd0) && !write_valid && !read_pending && !out_valid;
+  assign read_issue   = (stored != 9'd0) && !write_tone && !read_pending && !out_valid;
   assign read_start   = read_issue && start_valid && (read_addr == start_addr);
   assign symbol_leave = read_start;
 
@@ -112,22 +138,46 @@ module bfx_ingress
   logic         held_valid_next;
   logic         held_sos_next;
   logic         start_valid_next;
+  logic [8:0]   reserved_next;
+  logic         full_next;
   logic         room_next;
   logic         hold_next;
   logic         new_tone;
+  logic         start_stored;
+  logic         start_offered;
 
   assign new_tone         = (start_beat || first_beat) && !held_valid;
   assign held_valid_next  = start_beat || first_beat || (held_valid && !accept);
-  assign held_sos_next    = (start_beat || first_beat) ? ing_sos : held_sos;
-  assign start_valid_next = (start_valid && !read_start) || (write_valid && write_sos);
+  assign held_sos_next    = (start_beat || first_beat) ? port_sos : held_sos;
+  assign start_valid_next = (start_valid && !read_start) || write_start;
 
-  // A beat that starts a tone leaves the beat register full, and a full beat
-  // register already admits the next beat, so the count only needs the read.
-  assign room_next = held_valid_next || (reserved != FULL) || read_issue;
+  // The count moves by one at most, so both neighbours are formed from the
+  // register and the decode only selects.
+  always_comb begin
+    case ({new_tone, read_issue})
+      2'b10:   reserved_next = reserved + 9'd1;
+      2'b01:   reserved_next = reserved - 9'd1;
+      default: reserved_next = reserved;
+    endcase
+  end
 
-  // A symbol start taken while the previous tone 0 is still in the FIFO is
+  assign full_next = ((reserved == FULL) && !(read_issue && !new_tone))
+                  || ((reserved == FULL - 9'd1) && new_tone && !read_issue);
+
+  // Ready is decided before the beat taken at this edge has been decoded,
+  // so that beat may still begin a tone. A held first beat with the port
+  // closed in this cycle is followed only by its second beat.
+  assign room_next = !full_next || (held_valid_next && !ready_q);
+
+  // A symbol start decoded while the previous tone 0 is still in the FIFO is
   // held until that tone has left, because only one start address is kept.
   assign hold_next = held_valid_next && held_sos_next && start_valid_next;
+
+  // A symbol start taken at this edge is decoded only in the next cycle. The
+  // port closes behind it at once whenever a tone 0 is stored or being
+  // written, so no beat follows a start that will be held.
+  assign start_stored  = start_valid || write_start;
+  assign start_offered = ing_valid && ing_sos && ready_q;
 
   // ==========================================================================
   // Beat and tone registers
@@ -147,19 +197,15 @@ module bfx_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable_q) begin
-      ready_q     <= 1'b0;
-      locked      <= 1'b0;
-      tone_count  <= '0;
-      held_valid  <= 1'b0;
-      held_sos    <= 1'b0;
-      write_valid <= 1'b0;
-      write_sos   <= 1'b0;
+      ready_q    <= 1'b0;
+      locked     <= 1'b0;
+      tone_count <= '0;
+      held_valid <= 1'b0;
+      held_sos   <= 1'b0;
     end else begin
-      ready_q     <= !bist_busy && room_next && !hold_next;
-      held_valid  <= held_valid_next;
-      held_sos    <= held_sos_next;
-      write_valid <= second_beat;
-      write_sos   <= second_beat && held_sos;
+      ready_q    <= !bist_busy && room_next && !hold_next && !(start_offered && start_stored);
+      held_valid <= held_valid_next;
+      held_sos   <= held_sos_next;
 
       if (start_beat) begin
         locked <= 1'b1;
@@ -175,13 +221,10 @@ module bfx_ingress
     end
   end
 
-  // The tone word is written in the cycle after its second beat, so it
-  // needs no load enable.
   always_ff @(posedge clk) begin
     if (start_beat || first_beat) begin
-      held_data <= ing_data;
+      held_data <= port_data;
     end
-    write_data <= {ing_data, held_data};
   end
 
   // ==========================================================================
@@ -202,9 +245,9 @@ module bfx_ingress
       read_pending <= read_issue;
       read_sos     <= read_start;
       start_valid  <= start_valid_next;
-      reserved     <= reserved + 9'(new_tone) - 9'(read_issue);
+      reserved     <= reserved_next;
 
-      if (write_valid) begin
+      if (write_tone) begin
         write_addr <= write_addr + 8'd1;
         stored     <= stored + 9'd1;
       end else if (read_issue) begin
@@ -212,7 +255,7 @@ module bfx_ingress
         stored     <= stored - 9'd1;
       end
 
-      if (write_valid && write_sos) begin
+      if (write_start) begin
         start_addr <= write_addr;
       end
     end
@@ -220,10 +263,10 @@ module bfx_ingress
 
   bfx_sram_256x128 u_fifo_sram (
     .clk           (clk),
-    .ce            (write_valid || read_issue),
-    .we            (write_valid),
-    .addr          (write_valid ? write_addr : read_addr),
-    .wdata         (write_data),
+    .ce            (write_tone || read_issue),
+    .we            (write_tone),
+    .addr          (write_tone ? write_addr : read_addr),
+    .wdata         ({port_data, held_data}),
     .rdata         (sram_rdata),
     .bist_sel      (bist_sel),
     .bist_ce       (bist_ce),

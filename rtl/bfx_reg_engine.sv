@@ -50,6 +50,7 @@ module bfx_reg_engine
 
   typedef enum logic [2:0] {
     IDLE,
+    LOOKUP,
     DECODE,
     TABLE_WRITE,
     CONFIG,
@@ -92,7 +93,7 @@ module bfx_reg_engine
 
   // The fields were held two synchronizer cycles before request_sync rose.
   always_ff @(posedge clk) begin
-    if (state == IDLE && state_next == DECODE) begin
+    if (state == IDLE && state_next == LOOKUP) begin
       access_we    <= hold_we;
       access_addr  <= hold_addr;
       access_wdata <= hold_wdata;
@@ -130,8 +131,12 @@ module bfx_reg_engine
     case (state)
       IDLE: begin
         if (request_sync && awake) begin
-          state_next = DECODE;
+          state_next = LOOKUP;
         end
+      end
+      // the delay table registers the addressed entry
+      LOOKUP: begin
+        state_next = DECODE;
       end
       DECODE: begin
         if (is_delay && access_we) begin
@@ -230,6 +235,8 @@ module bfx_reg_engine
     end
   end
 
+  // Residue for a write that lands at a symbol start. ROT_MAX cannot change
+  // until this access is complete.
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       table_residue <= saturate ? 9'd0 : access_wdata[8:0];

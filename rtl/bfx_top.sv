@@ -355,9 +355,8 @@ module bfx_top
   logic [ROT_WIDTH-1:0]       rot_max;
   logic                       table_write;
   logic [31:0]                table_rdata;
+  logic [63:0][15:0]          delay;
   logic [63:0][ROT_WIDTH-1:0] rotation;
-  logic [63:0][8:0]           fraction;
-  logic [63:0]                saturated;
   logic [3:0]                 slope_valid;
   logic [3:0][2:0]            slope_pair;
   logic [3:0][23:0]           slope_lane0;
@@ -365,20 +364,17 @@ module bfx_top
   logic [3:0]                 rotation_capture;
 
   bfx_delay_table u_delay_table (
-    .clk             (core_clk),
-    .rst_n           (top_reset_n),
-    .write_request   (table_request),
-    .write_entry     (table_entry),
-    .write_delay     (table_delay),
-    .carrier_busy    (slope_valid),
-    .rot_max         (rot_max),
-    .symbol_start    (symbol_start),
-    .write_enable    (table_write),
-    .read_entry      (table_entry),
-    .read_data       (table_rdata),
-    .rotation        (rotation),
-    .fraction        (fraction),
-    .saturated       (saturated)
+    .clk           (core_clk),
+    .rst_n         (top_reset_n),
+    .write_request (table_request),
+    .write_entry   (table_entry),
+    .write_delay   (table_delay),
+    .carrier_busy  (slope_valid),
+    .write_enable  (table_write),
+    .rot_max       (rot_max),
+    .read_entry    (table_entry),
+    .read_data     (table_rdata),
+    .delay         (delay)
   );
 
   for (genvar c = 0; c < 4; c++) begin : g_slope
@@ -387,11 +383,12 @@ module bfx_top
       .clk             (core_clk),
       .rst_n           (top_reset_n),
       .symbol_start    (symbol_start[c]),
-      .fraction        (fraction[16*c +: 16]),
-      .saturated       (saturated[16*c +: 16]),
+      .rot_max         (rot_max),
+      .delay           (delay[16*c +: 16]),
       .bypass_valid    (table_write && (table_entry[5:4] == 2'(c))),
       .bypass_subarray (table_entry[3:0]),
       .bypass_residue  (table_residue),
+      .rotation        (rotation[16*c +: 16]),
       .slope_valid     (slope_valid[c]),
       .slope_pair      (slope_pair[c]),
       .slope_lane0     (slope_lane0[c]),
