@@ -110,11 +110,10 @@ model = ["tb/macros/bfx_sram_model.sv", "tb/macros/fakeram_256x128.sv"]
 name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
-# the partition, hardened and placed four times
+# The partition, hardened and placed four times. Its routed views join here
+# once the partition is routed; until then the early run takes its RTL ports.
 [[macro]]
 name = "bfx_carrier"
-lef  = "build/bfx_carrier/abstract/bfx_carrier.lef"
-lib  = { slow = "build/bfx_carrier/abstract/bfx_carrier_ss.lib" }
 
 # ---------------------------------------------------------------- power
 
