@@ -170,7 +170,16 @@ module bfx_carrier_config
     if (!rst_n) begin
       layer_bank <= '0;
     end else if (write_done && hit_layer_next && !swap_pending) begin
-      layer_bank[!active_bank][2*layer_index +: 2] <= cfg_wdata[1:0];
+      // Decode the field with constant selects. A variable part-select write
+      // leaves a negative-base select in the Yosys netlist, which Verilator
+      // reads without the offset.
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 16; i++) begin
+          if ((active_bank != 1'(b)) && (layer_index == 4'(i))) begin
+            layer_bank[b][2*i +: 2] <= cfg_wdata[1:0];
+          end
+        end
+      end
     end
   end
 
