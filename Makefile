@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : vinita-bfx from RTL to placed partition and top
+# Makefile : vinita-bfx from RTL to GDS of partition and top
 # ============================================================================
 
 SHELL := /bin/bash
@@ -13,9 +13,13 @@ include tools/tools.mk
 BUILD        ?= build
 FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF      ?= signoff
+
+# function checks in CI; mutants join once the bench passes
+CI_FUNCTION_CHECKS ?= lock,design,bench
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD     ?= openroad
 PYTHON       ?= python3
+PYTHON_EXE   ?= python3
 STAMP        := $(PYTHON) flow/stamp.py
 
 # ---------------------------------------------------------------- kit
@@ -33,6 +37,15 @@ LIB_FILES       := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
                      $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib*)))
 MACRO_LEFS      := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef
 MACRO_LIB_FILES := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# fast corner of the same cells, for the partition's hold view
+FAST_LIB_FILES  := $(subst _SS_,_FF_,$(LIB_FILES))
+
+# typical corner, for the partition's typical view that sign-off reads
+TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
+
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # DFFHQx4 has no scan twin, and scan flops come in only by the swap after
 # the floorplan.
@@ -65,24 +78,38 @@ bfx_top_SCAN_OUT      := scan_out
 bfx_top_BLOCKS        := bfx_carrier
 bfx_top_CLOCKS        := clk reg_clk tck scan_clk
 
-# views of the placed partition, on which the top is laid out
-block_lefs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block).lef)
-block_libs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/abstract/$(block)_ss.lib)
+# views of the routed partition, on which the top is laid out; abstract
+# takes those of the placed partition instead, for an early start
+BLOCK_VIEWS ?= views
+block_lefs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block).lef)
+block_libs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_ss.lib)
+block_gds   = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
+
+# the placed partition's abstract has a slow view only, which then stands in
+# at the fast corner too
+block_fast_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_$(if $(filter views,$(BLOCK_VIEWS)),ff,ss).lib)
 
 # environment of a layout stage of level $(1)
 layout_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl \
+              FINISH_CONFIG=flow/$(1).finish.cfg.tcl FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+              BLOCK_FAST_LIB_FILES="$(call block_fast_libs,$(1))" \
               SDC_FILE=$($(1)_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
               BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIB_FILES="$(call block_libs,$(1))"
 
 # ---------------------------------------------------------------- targets
 
-.PHONY: all carrier top ci-flow check-floorplan-case clean FORCE
+.PHONY: all carrier top carrier-place top-place ci ci-model ci-lock ci-flow check-floorplan-case check-gates-case clean FORCE
 FORCE:
 
 all: carrier top
 
-carrier: $(BUILD)/bfx_carrier/place.odb $(BUILD)/bfx_carrier/abstract/bfx_carrier.lef
-top: $(BUILD)/bfx_top/place.odb
+carrier: $(BUILD)/bfx_carrier/final.gds $(BUILD)/bfx_carrier/views/bfx_carrier.lef
+# The partition's views come first, because make takes no pattern rule twice
+# in one chain and the top's stages share theirs with the partition's.
+top: $(call block_lefs,bfx_top) $(BUILD)/bfx_top/final.gds
+
+carrier-place: $(BUILD)/bfx_carrier/place.odb $(BUILD)/bfx_carrier/abstract/bfx_carrier.lef
+top-place: $(call block_lefs,bfx_top) $(BUILD)/bfx_top/place.odb
 
 # ---------------------------------------------------------------- synthesis
 
@@ -118,14 +145,23 @@ scan_swap_INPUT     := pdn.odb
 global_place_INPUT  := scan_swap.odb
 scan_stitch_INPUT   := global_place.odb
 place_INPUT         := scan_stitch.odb
+cts_INPUT           := place.odb
+route_INPUT         := cts.odb
+final_INPUT         := route.odb
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch place
+# files that only the stages from the clock tree on read
+cts_EXTRA           := flow/reports.tcl flow/corners.tcl flow/LEVEL.finish.cfg.tcl
+route_EXTRA         := $(cts_EXTRA)
+final_EXTRA         := $(cts_EXTRA)
+
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 
 define layout_stage
 $(BUILD)/%/$(1).stamp: FORCE | $(BUILD)/%/$$($(1)_INPUT) $$$$(call block_lefs,$$$$*)
 	@$$(STAMP) $$@ $(BUILD)/$$*/$$($(1)_INPUT) flow/$(1).tcl flow/session.tcl \
 	  flow/$$*.cfg.tcl $$($$*_SDC) $$(call block_lefs,$$*) $$(call block_libs,$$*) \
-	  --word "$$(PNR_VERSION)" --word "$$(LAYOUT_DONT_USE)"
+	  $$(subst LEVEL,$$*,$$($(1)_EXTRA)) $$(if $$($(1)_EXTRA),$$(call block_fast_libs,$$*)) \
+	  --word "$$(PNR_VERSION)" --word "$$(LAYOUT_DONT_USE)" $$(if $$($(1)_EXTRA),--word "$$(FAST_LIB_FILES)")
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
 	$$(call layout_env,$$*) $$(call pnr_run,flow/$(1).tcl,$(BUILD)/$$*/logs/$(1).log) \
@@ -146,11 +182,59 @@ $(BUILD)/%/abstract/bfx_carrier.lef $(BUILD)/%/abstract/bfx_carrier_ss.lib &: $(
 $(BUILD)/%/place.def $(BUILD)/%/place.v: $(BUILD)/%/place.odb
 	@test -f $@
 
-# layout picture, drawn by OpenROAD without a display
+# the routing stage also keeps its global routes, to start experiments from
+$(BUILD)/%/route.def $(BUILD)/%/global_route.odb $(BUILD)/%/global_route.def: $(BUILD)/%/route.odb
+	@test -f $@
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
+	@test -f $@
+
+# layout pictures, drawn by OpenROAD without a display
 $(BUILD)/%/place.png: $(BUILD)/%/place.def flow/picture.tcl
 	$(call layout_env,$*) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/logs/picture.log; exit 1)
+
+$(BUILD)/%/route.png: $(BUILD)/%/route.def flow/picture.tcl
+	$(call layout_env,$*) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/logs/route_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/logs/route_picture.log; exit 1)
+
+# ---------------------------------------------------------------- hand-off views
+
+# Each corner's timing view is written in a session of its own, from the
+# final database and parasitics, with the constraints of the views.
+VIEW_SDC := constraints/bfx_carrier.views.sdc
+
+$(BUILD)/%/views.stamp: FORCE | $(BUILD)/%/final.odb
+	@$(STAMP) $@ $(BUILD)/$*/final.odb $(BUILD)/$*/final.spef flow/views.tcl flow/session.tcl \
+	  flow/$*.cfg.tcl $(VIEW_SDC) --word "$(PNR_VERSION)" --word "$(FAST_LIB_FILES)" \
+	  --word "$(TYPICAL_LIB_FILES)"
+
+$(BUILD)/%/views/bfx_carrier.lef $(BUILD)/%/views/bfx_carrier_ss.lib $(BUILD)/%/views/bfx_carrier_ff.lib \
+  $(BUILD)/%/views/bfx_carrier_tt.lib &: $(BUILD)/%/views.stamp
+	$(call layout_env,$*) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=ss VIEW_LEF=1 \
+	  $(call pnr_run,flow/views.tcl,$(BUILD)/$*/logs/views_ss.log) \
+	  > /dev/null 2>&1 || (tail -30 $(BUILD)/$*/logs/views_ss.log; exit 1)
+	$(call layout_env,$*) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=ff LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(call pnr_run,flow/views.tcl,$(BUILD)/$*/logs/views_ff.log) \
+	  > /dev/null 2>&1 || (tail -30 $(BUILD)/$*/logs/views_ff.log; exit 1)
+	$(call layout_env,$*) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=tt LIB_FILES="$(TYPICAL_LIB_FILES)" \
+	  $(call pnr_run,flow/views.tcl,$(BUILD)/$*/logs/views_tt.log) \
+	  > /dev/null 2>&1 || (tail -30 $(BUILD)/$*/logs/views_tt.log; exit 1)
+
+# ---------------------------------------------------------------- GDS
+
+# Cells and partitions take their drawn layouts. The fakeram macros have
+# none in the kit and keep the pins of their LEF.
+GDS_ABSTRACT := fakeram_256x128 fakeram7_256x32
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(call block_gds,$$*)
+	$(PYTHON_EXE) flow/gds.py --def $< --top $* --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$*) \
+	  --gds $(CELL_GDS) $(call block_gds,$*) --abstract $(GDS_ABSTRACT) \
+	  --output $@ > $(BUILD)/$*/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gds.log; exit 1)
+	grep "^gds:" $(BUILD)/$*/logs/gds.log
 
 # ---------------------------------------------------------------- checks
 
@@ -182,6 +266,30 @@ $(BUILD)/%/check_floorplan.pass: $(BUILD)/%/check_floorplan.stamp
 	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(BUILD)/$*/logs/check_floorplan.log; test $$status -eq 0
 	tail -1 $(BUILD)/$*/logs/check_floorplan.log > $@
 
+# constraints, macros and supplies of the placed design
+$(BUILD)/%/check_gates.stamp: FORCE | $(BUILD)/%/place.def
+	@$(STAMP) $@ $(BUILD)/$*/place.def flow/check_gates.tcl flow/$*.cfg.tcl $($*_SDC) \
+	  $(wildcard constraints/$*.*.tcl) $(call block_lefs,$*) $(call block_libs,$*)
+
+$(BUILD)/%/check_gates.pass: $(BUILD)/%/check_gates.stamp
+	rm -f $@
+	$(call layout_env,$*) PLACED_DEF=$(BUILD)/$*/place.def \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_gates.tcl > $(BUILD)/$*/logs/check_gates.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)|passed" $(BUILD)/$*/logs/check_gates.log; test $$status -eq 0
+	tail -1 $(BUILD)/$*/logs/check_gates.log > $@
+
+# The gates must refuse a name that matches nothing, free outputs, a macro
+# outside the core and turned by 90 degrees, and cells off their supplies.
+check-gates-case:
+	mkdir -p $(BUILD)/gates_case/reports
+	$(call layout_env,bfx_carrier) BUILD_DIR=$(BUILD)/gates_case SDC_FILE=tests/cases/gates_bad/bad.sdc \
+	PLACED_DEF=tests/cases/floorplan_bad/placed.def \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_gates.tcl > $(BUILD)/check_gates_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/check_gates_case.log; test $$status -eq 1
+	for name in constraints_match unconstrained_endpoints macros_legal supplies_connected; do \
+	  grep -q "^FAIL $$name " $(BUILD)/check_gates_case.log || { echo "not refused: $$name"; exit 1; }; \
+	done
+
 # The check must refuse a floorplan that misses its targets: a pin on the
 # wrong edge, a macro turned by 90 degrees, one chain of four, a scanned
 # synchronizer. A crash does not count as a refusal.
@@ -198,10 +306,40 @@ check-floorplan-case:
 
 # ---------------------------------------------------------------- continuous integration
 
+# Each step runs even when an earlier one failed, and the last line counts
+# them, so that a partial failure still shows what else passed.
+CI_STEPS := model lock function-carrier function-top flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== ci-$$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); echo "PASS ci-$$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL ci-$$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-function-%:
+	$(SIGNOFF) run signoff/bfx_$*.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$*_function
+
 ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
-         $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case $(BUILD)/bfx_top/synth.v
-	$(SIGNOFF) run signoff/bfx_carrier.toml --early $(BUILD)/bfx_carrier/place.def
-	$(SIGNOFF) run signoff/bfx_top.toml --early $(BUILD)/bfx_top/synth.v
+         $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case \
+         $(BUILD)/bfx_carrier/check_gates.pass check-gates-case $(BUILD)/bfx_top/synth.v \
+         $(BUILD)/bfx_carrier/views/bfx_carrier_tt.lib
+	$(SIGNOFF) run signoff/bfx_carrier.toml --early $(BUILD)/bfx_carrier/place.def \
+	  --out $(BUILD)/signoff/ci_carrier_early
+	$(SIGNOFF) run signoff/bfx_top.toml --early $(BUILD)/bfx_top/synth.v \
+	  --out $(BUILD)/signoff/ci_top_early
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -102,3 +102,10 @@ set clock_layers        {M4 M7}
 set first_density       0.50
 set place_density       0.55
 set setup_margin        0.0
+
+# ---------------------------------------------------------------- gates
+
+# The first stages of the reset synchronizers take the asynchronous reset
+# pins. A maximum delay bounds them, but with no input delay on a reset the
+# timer still lists them as unconstrained endpoints.
+set gate_free_endpoints {u_core_reset_sync.meta$_DFF_P_/D u_reg_reset_sync.meta$_DFF_P_/D}

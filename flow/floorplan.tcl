@@ -156,6 +156,18 @@ if {$design eq "bfx_top"} {
     set y [on_grid [expr {$row + ($partition_height - $height) / 2}] $macro_pitch round]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   }
+
+  # The placer draws the logic that talks to partition pins into the
+  # channels, and global routing then overflows there. Soft blockages keep
+  # the channels for buffers, so that the logic stays in the strips.
+  set channel_boxes [list \
+    [list [expr {$west_column + $partition_width}] $south_row $east_column [expr {$north_row + $partition_height}]] \
+    [list $west_column [expr {$south_row + $partition_height}] [expr {$east_column + $partition_width}] $north_row]]
+  foreach box $channel_boxes {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+  }
 }
 
 foreach inst [$block getInsts] {

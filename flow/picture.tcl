@@ -8,7 +8,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Fit the picture to about 1,400 pixels across
+# Picture width in pixels, 1,400 unless given
 set block  [ord::get_db_block]
 set width  [expr {[[$block getDieArea] dx] / double([$block getDefUnits])}]
-save_image -resolution [expr {$width / 1400.0}] $::env(PICTURE_PNG)
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1400}]
+save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
