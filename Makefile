@@ -14,8 +14,8 @@ BUILD        ?= build
 FLOW_HOME    ?= /opt/orfs/flow
 SIGNOFF      ?= signoff
 
-# function checks in CI; mutants join once the bench passes
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# function checks in CI
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD     ?= openroad
 PYTHON       ?= python3

@@ -54,7 +54,7 @@ R10   A synchronized ``trst_n`` does not   moderate  TAP on flops with an asynch
       swallow a ``tck`` edge                                                                 IDCODE)
 R11   6,336 samples span 6,335 cycles, so  minor     symbol_cycles counts from the first     workload (symbol_cycles)
       the figure failed a correct design             sample of one symbol to the next
-S1    At W = 12, w = p = (1448, 1448)      serious   c carried in W + 1 bits as Q2.(W-1)     vectors and model tests
+S1    At W = 12, w = p = (1448, 1448)      serious   c carried in W + 1 bits as Q2.(W-1)     delay_split and model tests
       gives Im(c) = 2048, which wraps to             with saturation, which acts only when   (w = p = (1448, 1448) and
       -2048, and w = (2047, 2047) with               all four components are -2^(W-1)        w = (2047, 2047))
       the same p wraps to -1201
@@ -69,7 +69,7 @@ S3    A swap requested between symbols     serious   While idle or disabled the 
 S4    A layer-map write has no switch      serious   Layer map kept per bank and switched    bank_swap (layer map with
       point, so a symbol mixes the layers            with the weights, a map write while     the bank)
       of two slots                                   pending refused
-S5    With a full FIFO the next symbol's   serious   Rotation sent when tone 0 leaves the    delay_split (rotation with
+S5    With a full FIFO the next symbol's   serious   Rotation sent when tone 0 leaves the    workload (rotation with
       rotation arrives while about 255               FIFO and applied from the carrier's     delays changed and the FIFO
       tones of the current one still                 next symbol-start tag                   full)
       leave, and rotates them

@@ -7,7 +7,8 @@ design  = "designs/bfx_carrier.json"
 
 [files]
 synth = "build/bfx_carrier/synth.v"
-def   = "build/bfx_carrier/place.def"
+def   = "build/bfx_carrier/final.def"
+gds   = "build/bfx_carrier/final.gds"
 
 # ---------------------------------------------------------------- modes
 

@@ -7,7 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/bfx_top/synth.v"
-def   = "build/bfx_top/place.def"
+def   = "build/bfx_top/final.def"
+gds   = "build/bfx_top/final.gds"
 
 # ---------------------------------------------------------------- modes
 
@@ -110,10 +111,12 @@ model = ["tb/macros/bfx_sram_model.sv", "tb/macros/fakeram_256x128.sv"]
 name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
-# The partition, hardened and placed four times. Its routed views join here
-# once the partition is routed; until then the early run takes its RTL ports.
+# the partition, hardened and placed four times, by its routed views
 [[macro]]
 name = "bfx_carrier"
+lef  = "build/bfx_carrier/views/bfx_carrier.lef"
+gds  = "build/bfx_carrier/final.gds"
+lib  = { slow = "build/bfx_carrier/views/bfx_carrier_ss.lib", typical = "build/bfx_carrier/views/bfx_carrier_tt.lib", fast = "build/bfx_carrier/views/bfx_carrier_ff.lib" }
 
 # ---------------------------------------------------------------- power
 
