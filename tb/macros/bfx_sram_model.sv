@@ -43,13 +43,38 @@ module bfx_sram_model #(
 
   function automatic logic fault_match(string where);
     string name;
+    string path;
     if (!$value$plusargs("sram_fault=%s", name)) begin
       return 1'b0;
     end
-    if (name.len() == 0 || name.len() > where.len()) begin
+    path = plain_path(where);
+    name = plain_path(name);
+    if (name.len() == 0 || name.len() > path.len()) begin
       return 1'b0;
     end
-    return where.substr(where.len() - name.len(), where.len() - 1) == name;
+    if (path.len() > name.len() && path[path.len() - name.len() - 1] != ".") begin
+      return 1'b0;
+    end
+    return path.substr(path.len() - name.len(), path.len() - 1) == name;
+  endfunction
+
+  // A flattened netlist writes a path such as "\u_u_psram1.u_macro ", so
+  // escapes and spaces are dropped and a doubled "u_" prefix is folded.
+  function automatic string plain_path(string text);
+    string plain;
+    plain = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") begin
+        plain = {plain, text.substr(i, i)};
+      end
+    end
+    for (int i = 0; i + 4 <= plain.len(); i++) begin
+      if (plain.substr(i, i + 3) == "u_u_" && (i == 0 || plain[i - 1] == ".")) begin
+        plain = {plain.substr(0, i + 1), plain.substr(i + 4, plain.len() - 1)};
+        i = i - 1;
+      end
+    end
+    return plain;
   endfunction
 
 endmodule
