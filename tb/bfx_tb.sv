@@ -1401,6 +1401,19 @@ module bfx_tb;
       end
       reg_expect(broadcast_address(phasor_offset(0, 17)), 32'h0, "broadcast");
 
+      // Entries at the most negative value and next to it, so the quadrant
+      // negation saturates and its compare is exercised on both components.
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int i = 5; i < PHASOR_WORDS; i += 8) begin
+          case ((i / 8 + lane) % 4)
+            0:       reg_write(broadcast_address(phasor_offset(lane, i)), 32'h8000_8000);
+            1:       reg_write(broadcast_address(phasor_offset(lane, i)), 32'h8043_8003);
+            2:       reg_write(broadcast_address(phasor_offset(lane, i)), 32'h8001_8040);
+            default: reg_write(broadcast_address(phasor_offset(lane, i)), 32'h8040_8004);
+          endcase
+        end
+      end
+
       // phasor write and read while enabled
       reg_write(partition_address(2, PART_CTRL), 32'h1);
       reg_write(partition_address(2, phasor_offset(1, 40)), 32'h1234_5678);
@@ -1445,6 +1458,18 @@ module bfx_tb;
       reg_write(partition_address(0, 12'h80B), 32'hDEAD_BEEF);
       reg_write(partition_address(0, 12'hA23), 32'hDEAD_BEEF);
       reg_write(partition_address(3, 12'hE2F), 32'hDEAD_BEEF);
+
+      // Accesses between the staged fields and the last one of a word must
+      // leave the staged fields alone.
+      for (int c = 0; c < CARRIERS; c++) begin
+        for (int f = 0; f < 3; f++) begin
+          reg_write(partition_address(c, weight_offset(1, 5, f)), $urandom());
+        end
+        reg_write(partition_address(c, 12'hC5A), 32'hDEAD_BEEF);
+        reg_write(partition_address(c, 12'h402), 32'hDEAD_BEEF);
+        reg_expect(partition_address(c, weight_offset(1, 5, 2)), 32'h0, "weight read");
+        reg_write(partition_address(c, weight_offset(1, 5, 3)), $urandom());
+      end
       enable_all();
 
       // Twelve symbol starts, each met by a delay write, or in the last round
