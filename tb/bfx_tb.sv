@@ -1113,8 +1113,9 @@ module bfx_tb;
           // delays change while the next symbol waits in the FIFO
           wait_symbol_taken(0, first_symbol[0] + 3);
           for (int c = 0; c < CARRIERS; c++) begin
-            reg_write(delay_address(c, 5), 32'($urandom_range(36863, 0)));
-            reg_write(delay_address(c, 12), 32'($urandom_range(36863, 0)));
+            for (int s = 0; s < 16; s++) begin
+              reg_write(delay_address(c, s), 32'($urandom_range(36863, 0)));
+            end
           end
 
           // reload the inactive bank under traffic
