@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -18,7 +19,7 @@ def read_options(arguments, macro_mode, layouts):
     # The technology's LEF paths count from the DEF's folder. Absolute paths
     # are given instead, because a LEF that is not found costs the vias with
     # a warning only.
-    lefdef.lef_files = arguments.lef
+    lefdef.lef_files = [os.path.abspath(path) for path in arguments.lef]
     lefdef.read_lef_with_def = False
 
     # Macros without a layout keep their LEF pins, on the pin datatype of
