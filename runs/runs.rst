@@ -8,8 +8,8 @@ vinita-bfx runs
 ===============
 
 Every run that decided something is listed below with the stage it reached.
-Timing is at SS with 5% OCV and 30 ps setup uncertainty, from the flow's
-own reports with ideal clocks. A dash means the figure does not exist at
+Timing is at SS with 5% OCV and 30 ps setup uncertainty. Runs 01 to 03 are
+the flow's own reports with ideal clocks. A dash means the figure does not exist at
 that stage.
 
 ===  ===========  ========  ==========  ==========  ==========  =====  ========  ===  ===============
@@ -19,7 +19,12 @@ Run  Level        Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overflow 
 02   bfx_carrier  b47e216   placement   +17.6       0           -      -         -    13,368 die
 02   bfx_top      b47e216   placement   -377.5      -82,900     -      -         -    100,000 die
 03   bfx_top      9bac3f5   placement   +83.7       0           -      -         -    100,000 die
+04   bfx_carrier  aace075   sign-off    +24.3       0           +9.0   0         8    13,368 die
+05   bfx_top      269b3bb   sign-off    -297.2      -1,776      +1.7   0         402  100,000 die
 ===  ===========  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
-The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst`` and
-``03_top_input_registers.rst``.
+The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
+``03_top_input_registers.rst``, ``04_partition_signoff.rst`` and
+``05_top_signoff.rst``. Runs 04 and 05 are timed by the sign-off command on
+extracted parasitics, with SS setup and FF hold, and count DRC markers
+beyond those of stock blocks.
