@@ -266,9 +266,11 @@ area.
    A_macro = 2 * 16.72 * 84.0 + 2 * 8.36 * 42.0 = 3,511 um^2
 
 A planned partition of 150 by 90 um (13,500 um^2, taken as its core) holds
-28,000 cells at a mean area of up to 0.135 um^2. The mean cell area is to be
-confirmed by the first synthesis. The height is set by the 84 um weight
-SRAMs standing full height, so a change of area moves the width. The
+28,000 cells at a mean area of up to 0.135 um^2. The first synthesis gave
+21,064 cells of 3,433 um^2 (a mean of 0.163 um^2), so the core is
+(3,433 + 3,511) / 0.54 = 12,860 um^2. The height is set by the 84 um weight
+SRAMs standing full height with 3 um above and below, 90.18 um or 334 rows,
+so the core is 142.6 by 90.2 um and the die 144.8 by 92.3 um. The
 outline below holds a partition up to 156 um wide (a mean cell area of up
 to 0.145 um^2), with the east strip narrowed to 25 um, before W has to be
 reduced.
@@ -439,9 +441,9 @@ maps.
 =======
 
 Scan uses 20 chains, four in each partition and four in the top, with at
-most 1,600 flops each. A level therefore holds up to 6,400 scanned flops,
-to be confirmed against the flop count of the first synthesis, and a load
-at 100 MHz takes 16 us. The chains are stitched after placement. The TAP
+most 1,600 flops each. A level therefore holds up to 6,400 scanned flops.
+The partition has 5,552 flops in four chains of 1,388 and the top 4,631
+in four chains of 1,157 or 1,158, so a load at 100 MHz takes 14 us. The chains are stitched after placement. The TAP
 and the first stage of each synchronizer are not scanned, and the test
 enable of each clock gate is tied to ``scan_en``.
 
