@@ -443,9 +443,10 @@ maps.
 Scan uses 20 chains, four in each partition and four in the top, with at
 most 1,600 flops each. A level therefore holds up to 6,400 scanned flops.
 The partition has 5,552 flops in four chains of 1,388 and the top 4,631
-in four chains of 1,157 or 1,158, so a load at 100 MHz takes 14 us. The chains are stitched after placement. The TAP
-and the first stage of each synchronizer are not scanned, and the test
-enable of each clock gate is tied to ``scan_en``.
+in four chains of 1,157 or 1,158, so a load at 100 MHz takes 14 us. The
+chains are stitched after placement. The TAP and the first stage of each
+synchronizer are not scanned, and the test enable of each clock gate is
+tied to ``scan_en``.
 
 Each partition's engine ``u_mbist`` runs March C- on its four SRAMs at the
 core clock, and the top's engine runs it on the four FIFOs. A run takes
