@@ -91,6 +91,61 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 
 set_propagated_clock [all_clocks]
 
+# ---------------------------------------------------------------- mode pins
+
+# The mode's values of test_mode and scan_en are set beside the modes in
+# timing.mk, not taken from its constraints. scan_en must reach the scan
+# enable of every scan flop and clock gate, and test_mode the test select
+# of each clock multiplexer. Every load is read, because a case value set
+# further down would leave the port right and its loads wrong.
+set mode_loads [dict create \
+  scan_en   [get_pins -hierarchical -filter "lib_pin_name == SE" *] \
+  test_mode [get_pins -hierarchical *clk_mux.u_mux/B2]]
+
+set case_lines {}
+set case_faults {}
+foreach setting $::env(MODE_CASE) {
+  lassign [split $setting =] port value
+  set port_value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]]
+  set loads [dict get $mode_loads $port]
+  set wrong {}
+  foreach pin $loads {
+    if {[sta::pin_sim_logic_value $pin] ne $value} {
+      lappend wrong [get_full_name $pin]
+    }
+  }
+  lappend case_lines [format "  %-10s %5s %5s %7d %7d  %s" $port $value $port_value [llength $loads] \
+    [llength $wrong] [lrange $wrong 0 2]]
+  if {$port_value ne $value || ![llength $loads] || [llength $wrong]} {
+    lappend case_faults "$port=$port_value at the port, [llength $wrong] of [llength $loads] loads wrong"
+  }
+}
+if {![llength $case_lines]} {
+  lappend case_faults "no mode pins given"
+}
+
+# ---------------------------------------------------------------- clocked registers
+
+# Every register, clock gate and SRAM must be reached by a clock of the
+# mode. The clocks are counted by the pins that they reach.
+set register_pins [all_registers -clock_pins]
+set unclocked {}
+set clock_counts [dict create]
+foreach pin $register_pins {
+  set clock_names [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+  if {![llength $clock_names]} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  dict incr clock_counts [join $clock_names ,]
+}
+
+with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints}
+set unconstrained [lmap line [split $setup_text "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set name
+}]
+
 # ---------------------------------------------------------------- path figures
 
 # level of a pin: the partition copy that holds it, or the top
@@ -135,6 +190,17 @@ proc slack_text {value} {
 
 puts $summary "flat timing of $::env(DESIGN) with [llength $copies] copies of $block, corner $corner, mode $mode"
 puts $summary "cells: [llength $::env(CORNER_LIB_FILES)] Liberty files of the corner, macros: $macro_names (typical view, derate 0.90/1.10)"
+puts $summary ""
+puts $summary "mode pins, as given for the mode and as read at the port and its loads"
+puts $summary [format "  %-10s %5s %5s %7s %7s  %s" port given port loads wrong "first wrong loads"]
+puts $summary [join $case_lines "\n"]
+puts $summary ""
+puts $summary "register, clock gate and SRAM clock pins by the clocks that reach them"
+dict for {clock_names count} $clock_counts {
+  puts $summary [format "  %-24s %7d" $clock_names $count]
+}
+puts $summary [format "  %-24s %7d  %s" none [llength $unclocked] [lrange $unclocked 0 4]]
+puts $summary "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 4]"
 puts $summary ""
 puts $summary [format "%-6s %9s %11s %8s" check wns_ps tns_ps failing]
 foreach {check delay} {setup max hold min} {
@@ -223,6 +289,10 @@ foreach delay {max min} {
 # ---------------------------------------------------------------- verdicts
 
 puts $summary ""
+set case_detail [expr {[llength $case_faults] ? [join $case_faults ", "] : "held at the ports and every load"}]
+verdict $summary mode_case [expr {![llength $case_faults]}] "$mode: $::env(MODE_CASE), $case_detail"
+verdict $summary clocked [expr {[llength $register_pins] > 0 && ![llength $unclocked]}] \
+  "$mode: [llength $register_pins] register clock pins, [llength $unclocked] reached by no clock [lrange $unclocked 0 4]"
 verdict $summary parasitics [expr {![llength $unannotated]}] \
   "[llength $unannotated] loaded drivers without parasitics [lrange $unannotated 0 4]"
 foreach check {setup hold} {

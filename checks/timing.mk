@@ -7,7 +7,7 @@
 TIMING_DIR     := $(BUILD)/own/timing
 TIMING_THREADS ?= 4
 TIMING_CORNERS := ss ff
-TIMING_MODES   := func shift mbist
+TIMING_MODES   := func shift mbist capture
 
 # ---------------------------------------------------------------- limits
 
@@ -20,6 +20,15 @@ SLVT_LIMIT_PCT      := 28
 
 # ASAP7's clock-pin slew limit, shown where the constraints set none
 CLOCK_SLEW_INFO_PS  := 60
+
+# ---------------------------------------------------------------- mode pins
+
+# Each session checks that its constraints hold these values at the ports
+# and at every load.
+timing_case_func    := test_mode=0 scan_en=0
+timing_case_shift   := test_mode=1 scan_en=1
+timing_case_mbist   := test_mode=0 scan_en=0
+timing_case_capture := test_mode=1 scan_en=0
 
 # ---------------------------------------------------------------- sessions
 
@@ -36,6 +45,7 @@ TIMING_LIMITS  := $(INSERTION_LIMIT_PS) $(INSERTION_BUDGET_PS) $(SKEW_LIMIT_PS) 
 
 # environment of a flat session: $(1) corner, $(2) mode, $(3) constraints, $(4) reports
 timing_env = TIMING_CORNER=$(1) TIMING_MODE=$(2) SDC_FILE=$(3) REPORT_DIR=$(4) \
+             MODE_CASE="$(timing_case_$(2))" \
              CORNER_LIB_FILES="$(timing_libs_$(1))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
              DESIGN=bfx_top TOP_NETLIST=$(BUILD)/bfx_top/final.v TOP_SPEF=$(BUILD)/bfx_top/final.spef \
              BLOCK=bfx_carrier BLOCK_NETLIST=$(BUILD)/bfx_carrier/final.v \
@@ -54,7 +64,8 @@ timing_mode   = $(word 2,$(subst _, ,$(1)))
 
 $(TIMING_DIR)/flat_%.stamp: FORCE
 	@$(STAMP) $@ $(TIMING_LAYOUT) $(TIMING_SCRIPTS) --word "$(PNR_VERSION)" \
-	  --word "$(timing_libs_$(call timing_corner,$*)) $(MACRO_LIB_FILES)" --word "$(TIMING_LIMITS)"
+	  --word "$(timing_libs_$(call timing_corner,$*)) $(MACRO_LIB_FILES)" --word "$(TIMING_LIMITS)" \
+	  --word "$(timing_case_$(call timing_mode,$*))"
 
 # Each session of the functional mode also writes the clock tree report,
 # and every session its clock slew report.
@@ -145,6 +156,11 @@ own-timing-cases:
 	@echo "==== clock-path slew limit of 60 ps, slow corner"
 	@$(call timing_session,ss,func,tests/cases/timing_clock_slew/func.sdc,$(TIMING_CASES)/clock_slew,$(TIMING_CASES)/logs/clock_slew.log)
 	@$(call timing_refused,$(TIMING_CASES)/clock_slew/slew_ss_func.txt,clock_slew)
+	@echo "==== capture with test_mode low and one copy's scan enables high, fast corner"
+	@$(call timing_session,ff,capture,tests/cases/timing_capture_case/capture.sdc,$(TIMING_CASES)/capture_case,$(TIMING_CASES)/logs/capture_case.log)
+	@$(call timing_refused,$(TIMING_CASES)/capture_case/flat_ff_capture.txt,mode_case clocked)
+	@grep -Eq "^  scan_en +0 +0 +[0-9]+ +[1-9]" $(TIMING_CASES)/capture_case/flat_ff_capture.txt \
+	  || { echo "scan enables of u_carrier2 not refused"; exit 1; }
 	@echo "==== SLVT over its share"
 	@$(PYTHON) checks/vt_share.py --top tests/cases/timing_slvt/bfx_top.v \
 	  --partition tests/cases/timing_slvt/bfx_carrier.v --limit $(SLVT_LIMIT_PCT) \

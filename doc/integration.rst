@@ -165,9 +165,10 @@ The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
 with at most 1,600 flops each. They shift on ``scan_clk`` at up to 100 MHz
 with ``test_mode`` and ``scan_en`` high. ``test_mode`` switches ``clk``
 and ``reg_clk`` to ``scan_clk`` through static muxes, so it may change only
-while these clocks are held. ``scan_en`` also drives the test enable of
-each clock gate. In functional operation and during the BIST both pins
-must be held low.
+while these clocks are held. Capture pulses are given on ``scan_clk`` with
+``test_mode`` high and ``scan_en`` low, at no more than the shift
+frequency. ``scan_en`` also drives the test enable of each clock gate. In
+functional operation and during the BIST both pins must be held low.
 
 6.2 Test access port and BIST
 -----------------------------
@@ -188,6 +189,8 @@ The limitations below are known at hand-off.
   and power figures that rest on it are estimates at SS and FF.
 - The SRAMs have no power views. Each 256x128 macro is assumed to draw
   3.5 mW and each 256x32 macro 1.5 mW.
-- Scan capture is not timed as a mode of its own.
+- Scan capture is timed by the project's own flat check of both levels, not
+  by the sign-off command, and only at the shift period, so no pattern can
+  capture at speed.
 - After a symbol shorter than the FIFO, the phase of that symbol is not
   defined (interface specification, section 4.1).

@@ -249,6 +249,10 @@ mbist  clk, reg_clk, tck  ``test_mode`` = 0, ``scan_en`` = 0, BIST multiplexers 
 =====  =================  =============================================================
 
 All port budgets hold in func and mbist, and the scan budget in shift.
+Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed as a fourth mode
+by the flat check of both levels alone. ``scan_clk`` then clocks every
+register but the TAP's, with the shift period, because stuck-at patterns
+capture at tester speed.
 
 5. Floorplan
 ============
