@@ -57,3 +57,12 @@ sim_netlist     = $(SIM) sim -f $(2) --top $(1) --seed $(SIM_SEED) -nospecify --
 
 # exit status of a run that reported an error
 SIM_ERROR_STATUS := 1
+
+# ---------------------------------------------------------------- activity
+
+# Compile and run the RTL testbench in four states, with value dumps that
+# hold unpacked arrays too: $(1) top modules, $(2) file list; kit cell
+# models and plusargs follow.
+sim_activity    = $(SIM) sim -f $(2) $(foreach top,$(1),--top $(top)) --seed $(SIM_SEED) \
+                    --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+                    +vcd_arrays
