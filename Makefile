@@ -99,7 +99,7 @@ layout_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl
 # ---------------------------------------------------------------- targets
 
 .PHONY: all carrier top carrier-place top-place ci ci-model ci-lock ci-flow check-floorplan-case check-gates-case \
-        bump-sources-case signoff clean FORCE
+        bump-sources-case signoff handoff clean FORCE
 FORCE:
 
 all: carrier top
@@ -308,8 +308,10 @@ check-floorplan-case:
 # ---------------------------------------------------------------- own checks of the final layouts
 
 include tb/gate/gate.mk
+include tb/activity.mk
 include checks/ir.mk
 include checks/timing.mk
+include flow/handoff.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.

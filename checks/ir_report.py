@@ -195,6 +195,41 @@ def judge(arguments):
     return 1 if failed else 0
 
 
+# ---------------------------------------------------------------- drop per point
+
+# Cells that share a rail node are listed once, with the worst drop that
+# the analysis gave any of their pins there.
+def write_points(arguments):
+    figures = {}
+    with open(os.path.join(arguments.folder, "figures.tsv")) as handle:
+        for line in handle:
+            key, value = line.split()
+            figures[key] = float(value)
+    supply_mv = figures["supply_v"] * 1e3
+
+    points = {}
+    with open(os.path.join(arguments.folder, arguments.rail + ".csv")) as handle:
+        for row in csv.DictReader(handle):
+            volts = float(row["Voltage"])
+            drop = (figures["supply_v"] - volts if arguments.rail == "VDD" else volts) * 1e3
+            key = (row["Layer"], float(row["X location"]), float(row["Y location"]))
+            worst, count = points.get(key, (drop, 0))
+            points[key] = (max(worst, drop), count + 1)
+    if not points:
+        sys.exit("ir_report.py: no points in %s" % os.path.join(arguments.folder, arguments.rail + ".csv"))
+
+    worst = max(points.items(), key=lambda item: item[1][0])
+    with open(arguments.output, "w") as handle:
+        handle.write("# %s %s static drop at %gx peak power (%.3f mW at 1x), supply %.3f V, %d points, "
+                     "worst %.3f mV (%.3f %%) on %s at (%.3f, %.3f) um\n"
+                     % (arguments.level, arguments.rail, figures["scale"], figures["power_mw"],
+                        figures["supply_v"], len(points), worst[1][0], 100.0 * worst[1][0] / supply_mv,
+                        *worst[0]))
+        handle.write("layer\tx_um\ty_um\tdrop_mV\tdrop_pct\tpins\n")
+        for (layer, x, y), (drop, count) in sorted(points.items(), key=lambda item: (item[0][2], item[0][1])):
+            handle.write("%s\t%.3f\t%.3f\t%.4f\t%.4f\t%d\n" % (layer, x, y, drop, 100.0 * drop / supply_mv, count))
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -213,9 +248,17 @@ def main():
     verdict.add_argument("--maps", required=True)
     verdict.add_argument("--report", required=True)
 
+    points = commands.add_parser("points")
+    points.add_argument("--folder", required=True)
+    points.add_argument("--level", required=True)
+    points.add_argument("--rail", choices=("VDD", "VSS"), required=True)
+    points.add_argument("--output", required=True)
+
     arguments = parser.parse_args()
     if arguments.command == "power":
         make_power(arguments)
+    elif arguments.command == "points":
+        write_points(arguments)
     else:
         sys.exit(judge(arguments))
 
