@@ -317,19 +317,19 @@ include flow/handoff.mk
 # stage placed, and a moved bump must be refused.
 bump_setting   = $(shell sed -n 's/^set $(1)  *//p' flow/bfx_top.cfg.tcl)
 bump_sources   = $(PYTHON) flow/bump_sources.py $(1) --pad $(call bump_setting,bump_pad) \
-                   --fingers $(call bump_setting,bump_fingers) \
-                   --finger-width $(call bump_setting,bump_finger_width) --check signoff/bfx_top.toml
+                   --points $(call bump_setting,bump_feed_points) \
+                   --size $(call bump_setting,bump_feed_size) --check signoff/bfx_top.toml
 
-$(BUILD)/bfx_top/bump_sources.pass: $(BUILD)/bfx_top/reports/bumps.txt signoff/bfx_top.toml \
+$(BUILD)/bfx_top/bump_sources.pass: $(BUILD)/bfx_top/reports/bump_fingers.txt signoff/bfx_top.toml \
                                     flow/bump_sources.py flow/bfx_top.cfg.tcl
 	$(call bump_sources,$<) | tee $@
 
 bump-sources-case:
-	$(call bump_sources,tests/cases/bump_moved/bumps.txt) > $(BUILD)/bump_sources_case.log 2>&1; \
+	$(call bump_sources,tests/cases/bump_moved/bump_fingers.txt) > $(BUILD)/bump_sources_case.log 2>&1; \
 	  status=$$?; cat $(BUILD)/bump_sources_case.log; test $$status -eq 1
 	grep -q "FAIL the sources" $(BUILD)/bump_sources_case.log
 
-$(BUILD)/bfx_top/reports/bumps.txt: $(BUILD)/bfx_top/pdn.odb
+$(BUILD)/bfx_top/reports/bumps.txt $(BUILD)/bfx_top/reports/bump_fingers.txt: $(BUILD)/bfx_top/pdn.odb
 	@test -f $@
 
 # ---------------------------------------------------------------- sign-off

@@ -54,14 +54,18 @@ set pin_corner_offset   4.0
 
 # ---------------------------------------------------------------- power grid
 
-# Bumps stand on a 50 um checkerboard, VDD where i + j is even. M9 straps run
-# in groups of three between the bump columns, VDD and VSS groups 25 um
-# apart and alternating, so that every bump lies beside a group of its own
-# net with 1.2 um to spare from the other. M9 is thin (about 0.36 ohm a
-# square), so one 1.6 um strap a net every 50 um dropped over 4% at the
-# partitions' pins. M8 carries nothing else and runs every 5 um, and M7
-# every 2.7 um, since the FIFO SRAMs' corner of the die still dropped 2.4%
-# with M7 at twice that.
+# Bumps stand on a 50 um checkerboard, VDD where i + j is even. The sign-off
+# solver gives each partition's current to the middle of its supply straps,
+# under the bump columns at x = 125 and 275 um, so the grid must carry about
+# 50 mA a partition down there. Each band of M9 between two bump columns
+# holds straps of one net, VDD and VSS bands in turn, and takes the pads of
+# both columns beside it, so it is fed every 50 um along its length. Each
+# pad is a comb of M9 fingers over the M8 straps under it, with via arrays
+# down to those of its own net. M8 runs at the densest pitch its 1 um wide
+# spacing allows. M7 runs every 5.4 um, and every 2.7 um over the middle
+# 24 um of each partition, where at 5.4 um the straps dropped 4 mV more.
+# Dense M7 over the whole partitions left the top's clock tree 35 ps later,
+# since its wires cross the partitions on M7 alone.
 # Offsets count from the core edge to the centre of the first (VDD) strap.
 set supply_pin_layer    M9
 set rail_layers         {M1 M2}
@@ -71,10 +75,7 @@ set straps {
   M5  {width 0.12   spacing 0.072  pitch 5.4   offset 0.300}
   M6  {width 0.288  spacing 0.096  pitch 5.4   offset 0.513}
   M7  {width 0.544  spacing 2.156  pitch 5.4   offset 2.0}
-  M8  {width 1.6    spacing 3.4    pitch 10.0  offset 1.42   starts_with POWER}
-  M9  {width 1.4    spacing 23.6   pitch 50.0  offset 8.82   starts_with POWER}
-  M9  {width 1.4    spacing 23.6   pitch 50.0  offset 11.42  starts_with POWER}
-  M9  {width 1.4    spacing 23.6   pitch 50.0  offset 14.02  starts_with POWER}
+  M8  {width 1.5    spacing 1.0    pitch 5.0   offset 1.42   starts_with POWER}
 }
 set grid_connections {
   {M1 M2}
@@ -85,11 +86,22 @@ set grid_connections {
   {M8 M9 {0.114 0.114}}
 }
 set macro_connections   {{M4 M5} {M6 M7 {0.078 0.078}}}
+set partition_straps {
+  M7  {width 0.544  spacing 2.156  pitch 5.4   offset 2.0}
+  M7  {width 0.544  spacing 2.156  pitch 5.4   offset 3.35   span 24.0}
+}
+set partition_connections {{M6 M7 {0.078 0.078}} {M7 M8}}
 set bump_pitch          50.0
 set bump_margin         25.0
 set bump_pad            16.0
-set bump_fingers        6
-set bump_finger_width   1.6
+set band_layer          M9
+set band_strap_width    1.6
+set band_strap_spacing  1.0
+set band_clearance      1.1
+
+# sign-off feed points, spread across each finger of a pad
+set bump_feed_points    5
+set bump_feed_size      1.5
 
 # ---------------------------------------------------------------- scan
 

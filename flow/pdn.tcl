@@ -45,9 +45,75 @@ proc connect_layers {grid connections} {
   }
 }
 
+# ---------------------------------------------------------------- bump bands
+
+# The top layer fills each band between two bump columns with straps of one
+# net, VDD and VSS bands in turn, so that the pads of both columns beside a
+# band feed it. A band is then fed every half bump pitch along its length,
+# where straps of both nets beside every column were fed only every pitch.
+if {[info exists band_layer]} {
+  set core      [[ord::get_db_block] getCoreArea]
+  set die       [[ord::get_db_block] getDieArea]
+  set half      [expr {$bump_pad / 2.0}]
+  set columns   [expr {int(([microns [$die dx]] - 2 * $bump_margin) / $bump_pitch) + 1}]
+  set pitch     [expr {$band_strap_width + $band_strap_spacing}]
+  set core_west [microns [$core xMin]]
+  set core_east [microns [$core xMax]]
+
+  # The grid takes a strap's offset to its centre but wants one width clear
+  # of the far core edge, so the edge bands keep a width from both edges.
+  set west_edge [expr {$core_west + $band_strap_width}]
+  set east_edge [expr {$core_east - $band_strap_width}]
+
+  # Column i's VDD pads reach east when i is odd and west when i is even,
+  # so the band east of an odd column is VDD, and so are both edge bands.
+  for {set i -1} {$i < $columns} {incr i} {
+    set west [expr {$i < 0 ? $west_edge : $bump_margin + $i * $bump_pitch + $half + $band_clearance}]
+    set east [expr {$i == $columns - 1 ? $east_edge : $bump_margin + ($i + 1) * $bump_pitch - $half - $band_clearance}]
+    set net  [expr {$i % 2 != 0 ? "VDD" : "VSS"}]
+    set count [expr {int(($east - $west - $band_strap_width) / $pitch) + 1}]
+    set first [expr {($west + $east - ($count - 1) * $pitch) / 2.0}]
+    for {set k 0} {$k < $count} {incr k} {
+      add_pdn_stripe -grid core -layer $band_layer -width $band_strap_width -nets $net \
+        -offset [expr {$first + $k * $pitch - $core_west}] -number_of_straps 1 -pitch $bump_pitch \
+        -extend_to_core_ring
+    }
+  }
+}
+
 connect_layers core $grid_connections
 
 # ---------------------------------------------------------------- macro grids
+
+# Over each partition the level may set denser straps of its own, placed on
+# the core grid's pattern as if that were denser everywhere.
+if {[info exists partition_straps]} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set grid partition_[$inst getName]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [$inst getName] \
+      -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    set origin [microns [expr {[[$inst getBBox] xMin] - [$core xMin]}]]
+    set middle [microns [expr {[[$inst getBBox] xCenter] - [[$inst getBBox] xMin]}]]
+    foreach {layer strap} $partition_straps {
+      set pitch  [dict get $strap pitch]
+      set offset [expr {[dict get $strap offset] - $origin}]
+      set offset [expr {$offset - $pitch * floor($offset / $pitch)}]
+      set extent {}
+      if {[dict exists $strap span]} {
+        set start  [expr {$middle - [dict get $strap span] / 2.0}]
+        set offset [expr {$offset + $pitch * ceil(($start - $offset) / $pitch)}]
+        set extent [list -number_of_straps [expr {int(ceil([dict get $strap span] / $pitch))}]]
+      }
+      add_pdn_stripe -grid $grid -layer $layer -width [dict get $strap width] \
+        -spacing [dict get $strap spacing] -pitch $pitch -offset $offset -starts_with POWER {*}$extent
+    }
+    connect_layers $grid $partition_connections
+  }
+}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
@@ -58,17 +124,42 @@ pdngen
 
 # ---------------------------------------------------------------- bumps
 
-# Each bump lands on a comb of M9 fingers that reaches to the nearest strap
-# of its own net, and its place is written for the sign-off sources of that
-# net. The fingers keep to M9's maximum width, which a solid pad breaks.
+# Each bump lands on a comb of M9 fingers, one over each M8 strap under the
+# pad. The fingers over M8 of the bump's own net take via arrays down to it
+# along the pad, so that the bump feeds M8 and the layers below it where it
+# stands. All fingers reach across the M9 straps of the bump's net beside
+# the pad. The fingers keep to M9's maximum width, which a solid pad breaks.
+# The place of each finger is written for the sign-off sources.
 if {[info exists bump_pitch]} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer M9]
+  set below [[ord::get_db_tech] findLayer M8]
   set die   [$block getDieArea]
-  set half   [expr {[dbu $bump_pad] / 2}]
-  set finger [dbu $bump_finger_width]
-  set report [open $reports/bumps.txt w]
-  puts $report [format "%-4s %8s %8s" net x_um y_um]
+  set half  [dbu [expr {$bump_pad / 2.0}]]
+  set report  [open $reports/bumps.txt w]
+  set fingers [open $reports/bump_fingers.txt w]
+  puts $report  [format "%-4s %8s %8s" net x_um y_um]
+  puts $fingers [format "%-4s %8s %8s %8s %8s %8s" net x_um y_um west_um east_um vias]
+
+  # the grid's own M8 to M9 via array where a band strap crosses M8
+  set pad_via ""
+  foreach via [$block getVias] {
+    set top ""
+    set bottom ""
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $layer} { set top $box }
+      if {[$box getTechLayer] eq $below} { set bottom $box }
+    }
+    if {$top ne "" && $bottom ne "" && [$top getDX] == [dbu $band_strap_width]} {
+      set pad_via $via
+      break
+    }
+  }
+  if {$pad_via eq ""} {
+    error "no M8 to M9 via array of the band straps' width"
+  }
+  set via_pitch [dbu [expr {$band_strap_width + $band_strap_spacing}]]
+  set via_count [expr {int((2 * $half - [dbu $band_strap_width]) / $via_pitch) + 1}]
 
   set columns [expr {int(([microns [$die dx]] - 2 * $bump_margin) / $bump_pitch) + 1}]
   set rows    [expr {int(([microns [$die dy]] - 2 * $bump_margin) / $bump_pitch) + 1}]
@@ -78,10 +169,11 @@ if {[info exists bump_pitch]} {
       set x [dbu [expr {$bump_margin + $i * $bump_pitch}]]
       set y [dbu [expr {$bump_margin + $j * $bump_pitch}]]
 
+      # the M9 straps of the bump's net on the nearer side
       set strap ""
       foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-          if {[$box getTechLayer] eq $layer && ![$box isVia]
+          if {[$box getTechLayer] eq $layer && ![$box isVia] && [$box getDY] > 2 * $half
               && ($strap eq "" || abs([$box xCenter] - $x) < abs([$strap xCenter] - $x))} {
             set strap $box
           }
@@ -90,18 +182,57 @@ if {[info exists bump_pitch]} {
       if {$strap eq "" || abs([$strap xCenter] - $x) > [dbu [expr {$bump_pitch / 2}]]} {
         error "bump ($i, $j) of [$net getName] has no strap beside it"
       }
+      set west [expr {min([$strap xMin], $x - $half)}]
+      set east [expr {max([$strap xMax], $x + $half)}]
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box getTechLayer] eq $layer && ![$box isVia] && [$box getDY] > 2 * $half
+              && abs([$box xCenter] - $x) < [dbu [expr {$bump_pitch - $bump_pad / 2.0}]]
+              && ([$box xCenter] < $x) == ([$strap xCenter] < $x)} {
+            set west [expr {min($west, [$box xMin])}]
+            set east [expr {max($east, [$box xMax])}]
+          }
+        }
+      }
+
+      # the M8 straps of either net that lie under the pad
+      set rails {}
+      foreach other {VDD VSS} {
+        foreach swire [[$block findNet $other] getSWires] {
+          foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq $below && ![$box isVia]
+                && [$box yMin] >= $y - $half && [$box yMax] <= $y + $half
+                && [$box xMin] <= $x - $half && [$box xMax] >= $x + $half} {
+              lappend rails [list [$box yMin] [$box yMax] $other]
+            }
+          }
+        }
+      }
+      if {[llength $rails] == 0} {
+        error "bump ($i, $j) of [$net getName] has no M8 strap under it"
+      }
 
       set pad [odb::dbSWire_create $net ROUTED]
-      set finger_pitch [expr {(2 * $half - $finger) / ($bump_fingers - 1)}]
-      for {set k 0} {$k < $bump_fingers} {incr k} {
-        set bottom [expr {$y - $half + $k * $finger_pitch}]
-        odb::dbSBox_create $pad $layer [expr {min([$strap xMin], $x - $half)}] $bottom \
-          [expr {max([$strap xMax], $x + $half)}] [expr {$bottom + $finger}] STRIPE
+      foreach rail [lsort -integer -index 0 $rails] {
+        lassign $rail bottom top other
+        odb::dbSBox_create $pad $layer $west $bottom $east $top STRIPE
+        set vias 0
+        if {$other eq [$net getName]} {
+          set first [expr {$x - $half + [dbu $band_strap_width] / 2}]
+          for {set k 0} {$k < $via_count} {incr k} {
+            odb::dbSBox_create $pad $pad_via [expr {$first + $k * $via_pitch}] \
+              [expr {($bottom + $top) / 2}] STRIPE
+            incr vias
+          }
+        }
+        puts $fingers [format "%-4s %8.3f %8.3f %8.3f %8.3f %8d" [$net getName] [microns $x] \
+          [microns [expr {($bottom + $top) / 2}]] [microns $west] [microns $east] $vias]
       }
       puts $report [format "%-4s %8.3f %8.3f" [$net getName] [microns $x] [microns $y]]
     }
   }
   close $report
+  close $fingers
 }
 
 # ---------------------------------------------------------------- check

@@ -7,18 +7,23 @@ set block  [ord::get_db_block]
 set layer  [[ord::get_db_tech] findLayer M9]
 set middle [[$block getDieArea] xCenter]
 
-# A pad is a wire of M9 boxes alone, none as tall as a strap.
+# A pad is a wire of M9 boxes, none as tall as a strap, and its vias.
 set removed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     set boxes [$swire getWires]
     set pad 1
+    set fingers {}
     foreach box $boxes {
-      if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getDY] > 50000} {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[$box getTechLayer] ne $layer || [$box getDY] > 50000} {
         set pad 0
       }
+      lappend fingers $box
     }
-    if {$pad && [[lindex $boxes 0] xCenter] > $middle} {
+    if {$pad && [llength $fingers] > 0 && [[lindex $fingers 0] xCenter] > $middle} {
       odb::dbSWire_destroy $swire
       incr removed
     }
@@ -26,4 +31,4 @@ foreach net {VDD VSS} {
 }
 
 puts "removed $removed bump pads east of x = [expr {$middle / 1000.0}] um"
-write_db $::env(CASE_OUTPUT)
+write_def $::env(CASE_OUTPUT)
