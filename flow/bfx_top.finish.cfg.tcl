@@ -31,6 +31,7 @@ set clock_trunk_test_pin    B1
 set clock_delay_buffer      BUFx2_ASAP7_75t_L
 set clock_balance_rounds    8
 set clock_balance_tolerance 8.0
+set clock_branch_tolerance  8.0
 
 # In shift mode scan_clk reaches the register front end through its own
 # multiplexer, which takes a delay chain to meet the core's trunk.

@@ -354,6 +354,31 @@ if {[info exists clock_trunk_buffer]} {
   }
   set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master"] -filter "name == $clock_trunk_port"]
   set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+
+  # The west branch runs the longer wire from the cross, so the branches
+  # are first balanced against each other, and then both against the
+  # register tree.
+  set column_pins {west {} east {}}
+  foreach pin $partition_pins {
+    set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm $clock_trunk_port]
+    foreach column {west east} {
+      if {[$iterm getNet] eq [[$branch($column) findITerm Y] getNet]} {
+        dict lappend column_pins $column $pin
+      }
+    }
+  }
+  for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set west [lindex [arrival_figures [dict get $column_pins west] ss $clock_trunk_clock] 2]
+    set east [lindex [arrival_figures [dict get $column_pins east] ss $clock_trunk_clock] 2]
+    puts [format "clock branches: round %d, west %.1f ps, east %.1f ps" $round $west $east]
+    if {abs($west - $east) <= $clock_branch_tolerance || $round == $clock_balance_rounds} {
+      break
+    }
+    set early [expr {$west < $east ? "west" : "east"}]
+    insert_delay $block $delay_master clock_delay_branch_${early}_$round [$branch($early) findITerm A]
+  }
+
   for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
     set registers [lindex [arrival_figures $register_pins ss $clock_trunk_clock] 2]
