@@ -17,8 +17,10 @@ IR_TOP_RUN     ?= $(BUILD)/signoff/bfx_top
 IR_SCRIPTS     := checks/ir_drop.tcl checks/ir_report.py checks/ir_map.py
 IR_LIMITS      := signoff/bfx_carrier.limits.toml signoff/bfx_top.limits.toml
 
-# The grid solve takes seconds and gains nothing from more threads.
-$(IR_DIR)/%: PNR_THREADS = $(IR_THREADS)
+# The analysis runs in OpenROAD on the final DEF. The layout tool's own
+# solver put an SRAM's whole current on one node (6.8 mV of drop there
+# against 0.5 mV at cells 6 um away) and so cannot judge the grid.
+ir_blocks_bfx_top := $(call block_lefs,bfx_top)
 
 # ---------------------------------------------------------------- power
 
@@ -30,15 +32,15 @@ $(IR_DIR)/bfx_carrier/power.tsv: $(IR_DIR)/bfx_carrier/power.stamp
 	$(PYTHON_EXE) checks/ir_report.py power --table $(IR_CARRIER_RUN)/power/instances.tsv \
 	  --run-report $(IR_CARRIER_RUN)/report.json --limits signoff/bfx_carrier.limits.toml --output $@
 
-# The top's own cells take the power of the top's run, whose power check
-# stops after its table is written, and each partition the sum of its own
-# table.
+# The top's own cells take the power of the top's run, and each partition
+# the sum of its own table. Both tables must add up to their run's total.
 $(IR_DIR)/bfx_top/power.stamp: FORCE | $(IR_DIR)/bfx_carrier/power.tsv
-	@$(STAMP) $@ $(IR_TOP_RUN)/power/instances.tsv $(IR_DIR)/bfx_carrier/power.tsv \
+	@$(STAMP) $@ $(IR_TOP_RUN)/power/instances.tsv $(IR_TOP_RUN)/report.json $(IR_DIR)/bfx_carrier/power.tsv \
 	  signoff/bfx_top.limits.toml checks/ir_report.py
 
 $(IR_DIR)/bfx_top/power.tsv: $(IR_DIR)/bfx_top/power.stamp
 	$(PYTHON_EXE) checks/ir_report.py power --table $(IR_TOP_RUN)/power/instances.tsv \
+	  --run-report $(IR_TOP_RUN)/report.json \
 	  --block bfx_carrier=$(IR_DIR)/bfx_carrier/power.tsv --limits signoff/bfx_top.limits.toml --output $@
 
 # ---------------------------------------------------------------- analysis
@@ -46,22 +48,22 @@ $(IR_DIR)/bfx_top/power.tsv: $(IR_DIR)/bfx_top/power.stamp
 # The partition is fed at its supply pins, the top at its bumps alone.
 ir_bumps_bfx_top := $(BUILD)/bfx_top/reports/bumps.txt flow/bfx_top.cfg.tcl
 
-# environment of one level's analysis: $(1) level, $(2) database, $(3) power, $(4) output
-ir_env = IR_LEVEL=$(1) IR_DB=$(2) IR_POWER=$(3) IR_OUTPUT=$(4) IR_SCALE=$(IR_SCALE) \
+# environment of one level's analysis: $(1) level, $(2) DEF, $(3) power, $(4) output
+ir_env = IR_LEVEL=$(1) IR_DEF=$(2) IR_BLOCK_LEFS="$(ir_blocks_$(1))" IR_POWER=$(3) IR_OUTPUT=$(4) IR_SCALE=$(IR_SCALE) \
          IR_SUPPLY=$(IR_SUPPLY_V) $(if $(ir_bumps_$(1)),IR_BUMPS=$(word 1,$(ir_bumps_$(1))) \
          IR_CONFIG=$(word 2,$(ir_bumps_$(1))))
 
-# one level's analysis, as a script of the layout tool: $(1) level, $(2) database, $(3) power, $(4) output
+# one level's analysis: $(1) level, $(2) DEF, $(3) power, $(4) output
 ir_analysis = mkdir -p $(4) && $(call ir_env,$(1),$(2),$(3),$(4)) \
-              $(call pnr_run,checks/ir_drop.tcl,$(4)/analysis.log) > /dev/null 2>&1 \
-              || (tail -20 $(4)/analysis.log; exit 1)
+              $(OPENROAD) -exit -no_init -no_splash -threads $(IR_THREADS) -log $(4)/analysis.log \
+              checks/ir_drop.tcl > /dev/null 2>&1 || (tail -20 $(4)/analysis.log; exit 1)
 
 $(IR_DIR)/%/analysis.stamp: FORCE | $(IR_DIR)/%/power.tsv
-	@$(STAMP) $@ $(BUILD)/$*/final.odb $(IR_DIR)/$*/power.tsv checks/ir_drop.tcl $(ir_bumps_$*) \
-	  --word "$(PNR_VERSION)" --word "$(IR_SCALE) $(IR_SUPPLY_V)"
+	@$(STAMP) $@ $(BUILD)/$*/final.def $(IR_DIR)/$*/power.tsv checks/ir_drop.tcl $(ir_bumps_$*) \
+	  $(ir_blocks_$*) --word "$(IR_SCALE) $(IR_SUPPLY_V)"
 
 $(IR_DIR)/%/VDD.csv $(IR_DIR)/%/VSS.csv $(IR_DIR)/%/layout.tsv &: $(IR_DIR)/%/analysis.stamp
-	$(call ir_analysis,$*,$(BUILD)/$*/final.odb,$(IR_DIR)/$*/power.tsv,$(IR_DIR)/$*)
+	$(call ir_analysis,$*,$(BUILD)/$*/final.def,$(IR_DIR)/$*/power.tsv,$(IR_DIR)/$*)
 
 # ---------------------------------------------------------------- verdict
 
@@ -89,19 +91,19 @@ IR_CASES := $(IR_DIR)/cases
 own-ir-cases: PNR_THREADS = $(IR_THREADS)
 own-ir-cases: $(IR_DIR)/bfx_carrier/power.tsv $(IR_DIR)/bfx_top/power.tsv $(IR_DIR)/bfx_carrier/VDD.csv
 	mkdir -p $(IR_CASES)/strap $(IR_CASES)/bumps
-	CASE_INPUT=$(BUILD)/bfx_carrier/final.odb CASE_OUTPUT=$(IR_CASES)/strap/final.odb \
+	CASE_INPUT=$(BUILD)/bfx_carrier/final.odb CASE_OUTPUT=$(IR_CASES)/strap/final.def \
 	  $(call pnr_run,tests/cases/ir_strap/cut_strap.tcl,$(IR_CASES)/strap/cut.log) > /dev/null 2>&1 \
 	  || (tail -20 $(IR_CASES)/strap/cut.log; exit 1)
-	$(call ir_analysis,bfx_carrier,$(IR_CASES)/strap/final.odb,$(IR_DIR)/bfx_carrier/power.tsv,$(IR_CASES)/strap)
+	$(call ir_analysis,bfx_carrier,$(IR_CASES)/strap/final.def,$(IR_DIR)/bfx_carrier/power.tsv,$(IR_CASES)/strap)
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(IR_CASES)/strap \
 	  --level bfx_carrier=$(IR_CASES)/strap --report $(IR_CASES)/strap/report.txt > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(IR_CASES)/strap/report.txt; test $$status -eq 1
 	grep -q "^FAIL drop/bfx_carrier/VDD " $(IR_CASES)/strap/report.txt || { echo "not refused: strap"; exit 1; }
 	grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(IR_CASES)/strap/report.txt
-	CASE_INPUT=$(BUILD)/bfx_top/final.odb CASE_OUTPUT=$(IR_CASES)/bumps/final.odb \
+	CASE_INPUT=$(BUILD)/bfx_top/final.odb CASE_OUTPUT=$(IR_CASES)/bumps/final.def \
 	  $(call pnr_run,tests/cases/ir_bumps/cut_bumps.tcl,$(IR_CASES)/bumps/cut.log) > /dev/null 2>&1 \
 	  || (tail -20 $(IR_CASES)/bumps/cut.log; exit 1)
-	$(call ir_analysis,bfx_top,$(IR_CASES)/bumps/final.odb,$(IR_DIR)/bfx_top/power.tsv,$(IR_CASES)/bumps)
+	$(call ir_analysis,bfx_top,$(IR_CASES)/bumps/final.def,$(IR_DIR)/bfx_top/power.tsv,$(IR_CASES)/bumps)
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(IR_CASES)/bumps \
 	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(IR_CASES)/bumps \
 	  --report $(IR_CASES)/bumps/report.txt > /dev/null 2>&1; \

@@ -8,7 +8,11 @@ set scale  $::env(IR_SCALE)
 set supply $::env(IR_SUPPLY)
 file mkdir $output
 
-read_db $::env(IR_DB)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(IR_BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -20,16 +24,32 @@ proc item {name status text} {
 
 # ---------------------------------------------------------------- layer resistance
 
-# Command units must come before set_layer_rc. Without them its values are
-# taken in SI units, and the drop comes out a thousand times too low or more.
-set_cmd_units -time ns -capacitance pF -resistance kOhm -distance um
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The solver reads each layer's sheet resistance and each cut's resistance
+# from the technology. The kit's parasitic settings give them per um of a
+# minimum-width wire (kOhm) and per cut, so a layer's sheet resistance is
+# that value times its minimum width.
+set tech [ord::get_db_tech]
+set rc [read [open $::env(PLATFORM_DIR)/setRC.tcl]]
+set sheets 0
+foreach {match kind name kohms} [regexp -all -inline {set_layer_rc -(layer|via) (\S+) -resistance (\S+)} $rc] {
+  set layer [$tech findLayer $name]
+  if {$kind eq "layer"} {
+    $layer setResistance [expr {$kohms * 1e3 * [$layer getWidth] / double($dbu)}]
+  } else {
+    $layer setResistance [expr {$kohms * 1e3}]
+  }
+  incr sheets
+}
+if {$sheets < 15} {
+  error "only $sheets layer and cut resistances in the kit's parasitic settings"
+}
 
-# The kit gives M8 and M9 no resistance, which stops the analysis. These are
-# the extraction rules' values at the minimum width of 0.04 um, in the units
-# of setRC.tcl (kOhm per um), that is 0.338 and 0.356 ohm per square.
-set_layer_rc -layer M8 -resistance 8.44656e-3
-set_layer_rc -layer M9 -resistance 8.89465e-3
+# The kit gives M8, M9 and V9 none. M8 and M9 take the extraction rules'
+# values at their minimum width of 0.04 um, 0.338 and 0.356 ohm per square,
+# and V9 that of V8.
+[$tech findLayer M8] setResistance 0.338
+[$tech findLayer M9] setResistance 0.356
+[$tech findLayer V9] setResistance [[$tech findLayer V8] getResistance]
 
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0

@@ -40,7 +40,9 @@ def make_power(arguments):
         for row in csv.DictReader(handle, delimiter="\t"):
             master = row["cell"]
             if master in macro_mw:
-                rows.append((row["instance"], master, macro_mw[master] / 1e3, "macro"))
+                # The specification's figure for an SRAM comes on top of its
+                # Liberty power, as the sign-off power check adds them.
+                rows.append((row["instance"], master, float(row["total_w"]) + macro_mw[master] / 1e3, "macro"))
             elif master in block_w:
                 rows.append((row["instance"], master, block_w[master], "block"))
             else:
@@ -55,6 +57,10 @@ def make_power(arguments):
             if abs(measured * 1e3 - expected) > 0.01 * expected:
                 sys.exit("ir_report.py: the table's cells draw %.3f mW, the run reports %.3f mW"
                          % (measured * 1e3, expected))
+            total = sum(watts for _, _, watts, _ in rows) * 1e3
+            if abs(total - figures["power_mw"]) > 0.01 * figures["power_mw"]:
+                sys.exit("ir_report.py: the table draws %.3f mW in all, the run reports %.3f mW"
+                         % (total, figures["power_mw"]))
 
     os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
     with open(arguments.output, "w") as handle:

@@ -43,4 +43,4 @@ foreach bterm [$net getBTerms] {
 }
 
 puts "cut the VDD strap at y = [expr {$strap_y / 1000.0}] um and $pins pin shape"
-write_db $::env(CASE_OUTPUT)
+write_def $::env(CASE_OUTPUT)
