@@ -40,3 +40,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 6336
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 54% start utilization
+max = 13400

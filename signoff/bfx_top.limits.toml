@@ -13,8 +13,7 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 3.5
-macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeram_256x128 = 3.5      # the 256x32 SRAMs sit inside the partitions and count with their power
 
 # ---------------------------------------------------------------- clocks
 
@@ -97,3 +96,7 @@ max = 6336
 [[goal]]
 figure = "bench_latency_cycles"     # first ingress beat to last egress sample, uncontended
 max = 26
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 400 x 250 um, bump pitch multiple
+max = 100000
