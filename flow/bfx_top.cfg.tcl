@@ -119,6 +119,10 @@ set scan_enable_leaves  24
 
 # ---------------------------------------------------------------- placement
 
+# Repair left trst_n on registers without its buffer, so the top holds its
+# port nets once they are buffered.
+set keep_port_buffers   1
+
 set signal_layers       {M2 M7}
 set clock_layers        {M4 M7}
 set first_density       0.50

@@ -8,6 +8,7 @@ source flow/corners.tcl
 source $::env(FINISH_CONFIG)
 
 open_corners place
+keep_port_nets 1
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

@@ -16,6 +16,7 @@ global_placement -timing_driven -incremental -density $place_density
 
 estimate_parasitics -placement
 buffer_ports
+keep_port_nets
 repair_design
 
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ source $::env(FINISH_CONFIG)
 set ::clock_tree_built 1
 open_corners cts
 set_propagated_clock [all_clocks]
+keep_port_nets 1
 
 set signal_range [join $route_signal_layers -]
 set_routing_layers -signal $signal_range -clock [join $route_clock_layers -]

@@ -37,6 +37,43 @@ proc read_constraints {} {
   set_dont_touch [get_cells -hierarchical *u_bist_sel]
 }
 
+# ---------------------------------------------------------------- port nets
+
+# Once the ports are buffered, setup repair can still take out the buffer
+# of a port and leave registers on the port itself (the top's trst_n, seen
+# at sign-off). Where the level asks for it, the nets of all ports but the
+# clocks are held, and from the clock tree on the cells on them too.
+proc keep_port_nets {{cells 0}} {
+  if {![info exists ::keep_port_buffers]} {
+    return
+  }
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
+  set nets 0
+  set held {}
+  foreach port [get_ports *] {
+    if {[lsearch -exact $clocks [get_full_name $port]] >= 0} {
+      continue
+    }
+    set net [get_nets -of_objects $port]
+    set_dont_touch $net
+    incr nets
+    if {$cells} {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        lappend held [get_cells -of_objects $pin]
+      }
+    }
+  }
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
+  puts "port nets: $nets held with [llength $held] cells, [llength $clocks] clock ports left free"
+}
+
 # ---------------------------------------------------------------- stages
 
 proc open_stage {previous} {
