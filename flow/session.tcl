@@ -41,8 +41,9 @@ proc read_constraints {} {
 
 # Once the ports are buffered, setup repair can still take out the buffer
 # of a port and leave registers on the port itself (the top's trst_n, seen
-# at sign-off). Where the level asks for it, the nets of all ports but the
-# clocks are held, and from the clock tree on the cells on them too.
+# at sign-off). Where the level asks for it, the nets of all signal ports
+# but the clocks are held, and from the clock tree on the cells on them too.
+# The supply nets stay free, or later cells could not be joined to them.
 proc keep_port_nets {{cells 0}} {
   if {![info exists ::keep_port_buffers]} {
     return
@@ -56,7 +57,9 @@ proc keep_port_nets {{cells 0}} {
   set nets 0
   set held {}
   foreach port [get_ports *] {
-    if {[lsearch -exact $clocks [get_full_name $port]] >= 0} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {[lsearch -exact $clocks [get_full_name $port]] >= 0
+        || ($bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND})} {
       continue
     }
     set net [get_nets -of_objects $port]
