@@ -138,18 +138,21 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(eval $(call 
 # ---------------------------------------------------------------- activity
 
 # The peak run's activity and the names that tie it to the netlists are
-# copied when they stand in $(BUILD). The manifest counts them as missing
-# unless HANDOFF_ACTIVITY_REQUIRED is 0.
+# built by tb/activity.mk and copied. With HANDOFF_ACTIVITY_REQUIRED = 0
+# they are copied only when they already stand in $(BUILD), and the
+# manifest does not count them as missing.
 HANDOFF_ACTIVITY          ?= $(BUILD)/activity/peak.vcd.gz
 HANDOFF_ACTIVITY_NAMES    ?= $(BUILD)/activity/peak_names.tsv
 HANDOFF_ACTIVITY_REQUIRED ?= 1
 
 handoff_activity        := $(foreach file,$(HANDOFF_ACTIVITY) $(HANDOFF_ACTIVITY_NAMES),activity/$(notdir $(file)))
-handoff_activity_copies := $(foreach file,$(wildcard $(HANDOFF_ACTIVITY) $(HANDOFF_ACTIVITY_NAMES)),\
-                             $(HANDOFF_DIR)/activity/$(notdir $(file)))
+handoff_activity_inputs := $(if $(filter 0,$(HANDOFF_ACTIVITY_REQUIRED)),\
+                             $(wildcard $(HANDOFF_ACTIVITY) $(HANDOFF_ACTIVITY_NAMES)),\
+                             $(HANDOFF_ACTIVITY) $(HANDOFF_ACTIVITY_NAMES))
+handoff_activity_copies := $(foreach file,$(handoff_activity_inputs),$(HANDOFF_DIR)/activity/$(notdir $(file)))
 
-$(foreach file,$(wildcard $(HANDOFF_ACTIVITY) $(HANDOFF_ACTIVITY_NAMES)),\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/activity/$(notdir $(file)),$(file),)))
+$(foreach file,$(handoff_activity_inputs),\
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/activity/$(notdir $(file)),$(file),$(file))))
 
 # ---------------------------------------------------------------- view against flat timing
 
