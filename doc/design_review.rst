@@ -40,12 +40,12 @@ R5    d = 1,000 split into n = 72 and      moderate  n = d >> 9 and r = d mod 51
 R6    The tone word fills the 128 FIFO     moderate  Address of the one pending symbol       sos_errors (symbol starts at
       bits and leaves no room for the                start kept in a register                every fill level)
       symbol-start flag
-R7    On a 375 um die one rail's east      moderate  400 by 250 um outline with a 25 um      own IR check with maps at
-      strap has no bump and six times the            bump margin on every edge               1.25 times peak (run 07:
-      lateral drop                                                                           2.17% worst at the top)
+R7    On a 375 um die one rail's east      moderate  400 by 250 um outline with a 25 um      sign-off IR check and own IR
+      strap has no bump and six times the            bump margin on every edge               check with maps at 1.25
+      lateral drop                                                                           times peak (run 09)
 R8    Registers branching near the root    moderate  Top register groups branch at the       own clock-tree check across
-      see 48 ps more skew from 5% OCV on             channel crossing, 60 ps raw skew and    both levels (run 07: 61.7 ps
-      480 ps of unshared path                        about 91 ps derated                     raw spread)
+      see 48 ps more skew from 5% OCV on             channel crossing, 60 ps raw skew        both levels (run 09)
+      480 ps of unshared path
 R9    A BIST start during traffic takes    moderate  Start accepted only with all carriers   mbist (start during traffic
       the SRAMs from running lanes for               disabled, refusal flagged, ingress      refused)
       2,560 cycles                                   ready low while busy
@@ -81,3 +81,30 @@ S6    ``ROT_MAX`` lowered from 72 to 40    moderate  Each entry split when it is
 The fixes are specified in the interface specification, sections 1.3,
 1.4, 2.4, 3.3, 3.4, 4.1 and 5.3, and in the design specification,
 sections 5 and 6.
+
+2. Findings at closure
+======================
+
+The cases below were found on the layouts by sign-off and the project's
+own checks. C1 to C3 changed the design and C4 the checks. Each is covered
+by the check named, in run 09.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix                                     Covered by
+====  ===================================  ========  ======================================  ============================
+C1    The partitions' current, which the   serious   Bump pads with via arrays down to M8,   sign-off IR check of the top
+      sign-off solver draws at the middle            M9 bands of one net fed from both       and own IR check
+      of their straps beside the bump                bump columns, denser M8, and M7 at
+      columns, dropped 4.4% at peak                  2.7 um over the partitions' middles
+      against the top's 1.8%
+C2    The west trunk branch arrived 22 ps  moderate  Branches balanced against each other   own clock-tree check across
+      after the east one and took the                by delay buffers before the register    both levels
+      raw spread past 60 ps                          tree
+C3    Setup repair took out a buffer of    moderate  The top holds its port nets, and from  sign-off port_buffers item
+      ``trst_n`` and left TAP registers              the clock tree on the cells on them
+      on the port itself
+C4    In scan capture the register and     moderate  Capture timed as a fourth mode of the  own flat timing check,
+      core domains become one clock, and             own flat check at SS and FF             capture mode
+      hold between them was checked
+      nowhere
+====  ===================================  ========  ======================================  ============================
