@@ -19,15 +19,16 @@ bfx_top,bench_latency_cycles,23
 bfx_top,bench_peak_from_ns,67706
 bfx_top,bench_peak_to_ns,134661
 bfx_top,bench_symbol_cycles,6336
-bfx_top,cell_area_um2,4457.34
+bfx_top,cell_area_um2,4389.99
 bfx_top,core_area_um2,98495.8
 bfx_top,die_area_um2,100000
 bfx_top,excepted_endpoints,1218
 bfx_top,exceptions,15
-bfx_top,hold_slack_ns,0.016534
+bfx_top,hold_slack_ns,0.01526
 bfx_top,max_delays_ns,1
 bfx_top,period_ns,1
-bfx_top,setup_slack_ns,0.064719
+bfx_top,power_mw,159.968
+bfx_top,setup_slack_ns,0.026202
 bfx_top,synth_cells,18190
 bfx_top,timed_endpoints,33912
-bfx_top,wire_length_um,400138
+bfx_top,wire_length_um,399595
