@@ -83,7 +83,7 @@ own-ir: $(IR_DIR)/ir.pass
 
 # ---------------------------------------------------------------- bad inputs
 
-# The check must refuse a partition with one supply strap cut away over the
+# The check must refuse a partition with three supply straps cut away over the
 # phasor SRAMs, on its drop, and a top with the bumps of its east half
 # lost, on its bumps. A crash does not count as a refusal.
 IR_CASES := $(IR_DIR)/cases

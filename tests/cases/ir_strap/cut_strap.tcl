@@ -1,5 +1,5 @@
 # ============================================================================
-# cut_strap.tcl : partition with one M6 supply strap removed
+# cut_strap.tcl : partition with M6 supply straps removed
 # ============================================================================
 
 read_db $::env(CASE_INPUT)
@@ -16,31 +16,36 @@ foreach inst [$block getInsts] {
 }
 set y [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2}]
 
-# the strap nearest to it, and the supply pin shape that lies on it
-set strap ""
+# The three straps nearest to it, and the supply pin shapes that lie on
+# them. One strap alone is not enough: the solver spreads each SRAM's
+# current over its own supply pins, and its neighbours carry the rest.
+set count 3
+set straps {}
 foreach swire [$net getSWires] {
   foreach box [$swire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $layer
-        && ($strap eq "" || abs([$box yCenter] - $y) < abs([$strap yCenter] - $y))} {
-      set strap $box
+    if {![$box isVia] && [$box getTechLayer] eq $layer} {
+      lappend straps [list [expr {abs([$box yCenter] - $y)}] $box]
     }
   }
 }
-set strap_y [$strap yCenter]
-odb::dbSBox_destroy $strap
+set cut {}
+foreach entry [lrange [lsort -integer -index 0 $straps] 0 [expr {$count - 1}]] {
+  set box [lindex $entry 1]
+  lappend cut [$box yCenter]
+  odb::dbSBox_destroy $box
+}
 
 set pins 0
 foreach bterm [$net getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] eq $layer && [$box yCenter] == $strap_y} {
+      if {[$box getTechLayer] eq $layer && [lsearch -exact $cut [$box yCenter]] >= 0} {
         odb::dbBox_destroy $box
         incr pins
-        break
       }
     }
   }
 }
 
-puts "cut the VDD strap at y = [expr {$strap_y / 1000.0}] um and $pins pin shape"
+puts "cut [llength $cut] VDD straps at y = [lmap value $cut {expr {$value / 1000.0}}] um and $pins pin shapes"
 write_def $::env(CASE_OUTPUT)
