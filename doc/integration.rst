@@ -13,25 +13,39 @@ vinita-bfx integration notes
 vinita-bfx is delivered as one hard block, ``bfx_top``, of 400 by 250 um,
 which contains four placed copies of the partition ``bfx_carrier``. It sits
 between fronthaul decompression on its west edge and the per-subarray IFFTs
-on its east edge. The Makefile builds the views below from a clean
-checkout.
+on its east edge. ``make handoff`` builds the views below from a clean
+checkout into ``build/handoff/``, one folder per level, with a manifest
+that gives every file's generator, the commit and a SHA-256 checksum.
 
-==========  ==============================================  =========================
-View        Content                                         Per
-==========  ==============================================  =========================
-GDS         layout, the top merged with the partition       level
-LEF         abstract                                        level
-Liberty     timing model                                    level and corner (SS, FF)
-netlist     Verilog                                         level
-SPEF        parasitics                                      level and corner
-SDC         constraints                                     level and mode
-IR maps     static drop at 1.25 times peak                  level and rail
-activity    peak run of the testbench                       run
-==========  ==============================================  =========================
+==============================  ================================================  =====================
+File                            Content                                           Per
+==============================  ================================================  =====================
+``LEVEL.gds``                   layout, the top merged with the partition, the    level
+                                SRAMs left empty as the kit leaves them
+``LEVEL.lef``                   abstract                                          level
+``LEVEL_ss.lib`` and so on      timing model, func mode, each corner written in   level and corner
+                                a session of its own                              (SS, FF, TT)
+``LEVEL.v``                     final netlist with the physical-only cells        level
+``LEVEL_logical.v``             final netlist without them                        level
+``LEVEL.spef``                  parasitics of the kit's one extraction rule set   level
+``LEVEL_MODE.sdc``              constraints as read at the block's boundary,      level and mode
+                                self-contained                                    (func, shift, mbist)
+``ir/LEVEL_RAIL.png``           static drop at 1.25 times peak, map               level and rail
+``ir/LEVEL_RAIL_drop.tsv``      the same drop at each rail node                   level and rail
+``activity/peak.vcd.gz``        the workload's activity over its peak window      design
+``activity/peak_names.tsv``     each register bit of the activity and its flop    design
+                                in the final netlists
+``compare/view_compare_*.txt``  the top's timing model against flat timing        corner (SS, FF)
+==============================  ================================================  =====================
 
-The modes are func, shift and mbist (design specification, section 4.3).
-The grid that the IR maps belong to is described in the design
-specification, section 7.
+The top's timing model is written from a constraint set without a driving
+cell on the clock ports, and it is checked against flat timing of both
+levels on ports of every interface at SS and FF, within 10 ps. The
+activity file names its window, test, seed and commit in its header. Its
+scopes follow the RTL, and ``peak_names.tsv`` maps each register bit to
+its flop in the final netlists; bits that synthesis removed are listed with
+that reason. The modes are described in the design specification, section
+4.3, and the grid that the IR maps belong to in section 7.
 
 2. Clocks
 =========
@@ -48,13 +62,17 @@ tck         south edge        not muxed, may stop
 scan_clk    south edge        used in the shift mode only
 ==========  ================  ==================================================
 
-The core clock tree inside the block is planned at 510 ps of insertion at
-the SS corner, and the block is held to at most 595 ps of insertion and
-100 ps of skew across both of its levels. The port budgets count from the
-mean clock arrival at the block's port registers. The chip tree must
-therefore deliver ``clk`` to the interface registers of the fronthaul and
-IFFT neighbours at the block's measured insertion, within the chip's own
-skew budget, for the 400 ps input and 500 ps output budgets to hold.
+The block is held to at most 595 ps of insertion and 100 ps of skew of
+``clk`` across both of its levels. In run 09 its registers and SRAMs see
+``clk`` 445 to 490 ps after the pin at SS, and its port registers 431 to
+499 ps at SS and 270 to 317 ps at FF, as its timing model gives them. The
+port budgets count from the mean clock arrival at the block's port
+registers. The chip tree must therefore deliver ``clk`` to the interface
+registers of the fronthaul and IFFT neighbours that much after the block's
+pin, within the chip's own skew budget, for the 400 ps input and 500 ps
+output budgets to hold. ``reg_clk`` reaches the register port's registers
+98 to 106 ps after its pin at SS and ``tck`` the TAP's 86 to 94 ps, and
+the budgets of those ports count from these arrivals.
 
 3. Resets
 =========
@@ -91,25 +109,25 @@ the package and in the bumps themselves lies outside this share.
 
 The grid's straps are listed below. Both levels share the rails and the M5
 and M6 straps, and the partition's M6 straps are its supply pins, which the
-top's M7 straps join from above. VDD and VSS alternate within every layer,
-and the pitch is that of one net.
+top's M7 straps join from above. The pitch is that of one net. The design
+specification, section 7, describes the bands, pads and vias.
 
-=====  ==========  =================  ========  ===============================
-Layer  Direction   Width              Pitch     Level
-=====  ==========  =================  ========  ===============================
-M1     horizontal  0.018 um           0.54 um   rails, both levels
-M2     horizontal  0.018 um           0.54 um   over the M1 rails, both levels
-M5     vertical    0.12 um            5.4 um    both levels
-M6     horizontal  0.288 um           5.4 um    both levels
-M7     vertical    0.544 um           5.4 um    top
-M8     horizontal  1.6 um             10 um     top
-M9     vertical    three of 1.4 um    50 um     top, bump pads as 1.6 um combs
-=====  ==========  =================  ========  ===============================
+=====  ==========  ========  =========  ==========================================
+Layer  Direction   Width     Pitch      Level
+=====  ==========  ========  =========  ==========================================
+M1     horizontal  0.018 um  0.54 um    rails, both levels
+M2     horizontal  0.018 um  0.54 um    over the M1 rails, both levels
+M5     vertical    0.12 um   5.4 um     both levels
+M6     horizontal  0.288 um  5.4 um     both levels
+M7     vertical    0.544 um  5.4 um     top, 2.7 um over each partition's middle
+M8     horizontal  1.5 um    5.0 um     top
+M9     vertical    1.6 um    2.6 um     top, in bands of one net between the bump
+                                        columns, with the bump pads as combs
+=====  ==========  ========  =========  ==========================================
 
 The SRAMs have their supply pins on M4 and are joined to M5 above them.
-``make signoff`` writes the IR maps of each rail at each level at 1.25
-times the peak-run power to ``build/own/ir/``, and the maps of the last
-recorded run stand in ``runs/``.
+``make handoff`` writes the IR maps of each rail at each level at 1.25
+times the peak-run power, with the drop at each rail node.
 
 5. Ports
 ========
@@ -154,6 +172,28 @@ previous symbol are still leaving, for example while egress is held not
 ready. The neighbour must therefore keep one pending word per carrier.
 Words that fall due together leave lowest carrier first, one per cycle.
 Each rotation lies between 0 and ``ROT_MAX``, which is at most 72.
+
+5.4 Pin locations
+-----------------
+
+The signal pins lie on three edges, on M6 along the west and east edges and
+on M5 along the south edge, as listed below in um from the southwest
+corner, from the layout of run 09. The north edge has no pins. Groups of neighbouring streams share
+stretches of an edge, so their ranges overlap.
+
+===============================================  =====  ==============================
+Pins                                             Edge   Place
+===============================================  =====  ==============================
+``clk``, ``rst_n``                               south  x = 4.0 and 6.0, at the corner
+``ing0_*`` to ``ing3_*``                         west   y = 76.9 to 231.1
+``eg0_*`` to ``eg7_*``                           east   y = 34.6 to 241.7
+``rot_*``                                        east   y = 69.0 to 105.0
+``reg_*``                                        south  x = 268.5 to 297.8
+``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``   south  x = 119.4 to 136.8
+``scan_clk``, ``scan_en``, ``test_mode``         south  x = 186.5, 221.1 and 252.3
+``scan_in[19:0]``                                south  x = 2.0 to 397.8
+``scan_out[19:0]``                               south  x = 116.8 to 293.2
+===============================================  =====  ==============================
 
 6. Test
 =======

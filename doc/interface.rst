@@ -328,15 +328,16 @@ A transfer has four phases: ``reg_req`` rises, ``reg_ack`` rises, ``reg_req``
 falls, ``reg_ack`` falls. The next request may rise in the cycle after
 ``reg_ack`` is seen low. The access itself is carried out in the core domain.
 An access takes about 12 ``reg_clk`` cycles; a write that must wait for a
-resource (sections 3.4 and 4.3) takes longer.
+resource (sections 3.4 and 4.2) takes longer.
 
 2.6 Test access port and scan
 -----------------------------
 
 The test access port follows IEEE 1149.1 (section 5). Its inputs and output
 are budgeted 4.0 ns against ``tck``; ``tdo`` changes on the falling edge of
-``tck``. The scan ports are used in the shift mode only and are budgeted 4.0
-ns against ``scan_clk``.
+``tck``. The scan ports are used in scan shift and capture only and are
+budgeted 4.0 ns against ``scan_clk`` there. Otherwise ``scan_in`` is budgeted
+400 ps and ``scan_out`` 500 ps against ``clk``.
 
 .. list-table::
    :header-rows: 1

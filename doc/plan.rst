@@ -25,10 +25,10 @@ are placed at the top.
 
 The size is set by ``WEIGHT_WIDTH`` (W), the width of each real component of
 a weight and a phasor. The accepted range is 10 to 14. The first synthesis
-gave 16,912, 18,770 and 21,064 partition cells at W of 10, 12 and 14, so W
+(run 01) gave 16,912, 18,770 and 21,064 partition cells at W of 10, 12 and 14, so W
 is 14, the width nearest the estimate of 28,000 cells. The partition stays
 about a quarter below that estimate, and no logic is added to close the
-gap. The top holds about 17,100 cells of its own against an estimate of
+gap. The top held 17,130 cells of its own (run 01) against an estimate of
 16,000, so the design holds about 101,000 cells and 20 SRAMs.
 
 1.2 Data flow
@@ -200,12 +200,13 @@ Clock     Registers                                     Root        Modes
 clk       partitions, FIFOs, top core, BIST engines     clock mux   func, mbist
 reg_clk   register port front end                       clock mux   func, mbist
 tck       test access port                              pin         func, shift, mbist
-scan_clk  all scanned registers                         both muxes  shift
+scan_clk  all scanned registers                         both muxes  shift, capture
 ========  ============================================  ==========  ==================
 
-Each mux is a ``bfx_clock_mux`` at the clock pin, which selects
-``scan_clk`` while ``test_mode`` is high. The kit has no clock mux cell and
-the mux is static, so ``test_mode`` may change only while both of its
+Each mux is a ``bfx_clock_mux``. The core clock's mux selects ``scan_clk``
+while ``test_mode`` is high, and the register port's mux then selects the
+core clock, so both domains share the core trunk in shift and capture. The
+kit has no clock mux cell and each mux is static, so ``test_mode`` may change only while both of its
 clocks are held. The crossings are all at the top and are the following:
 
 - the register port's four-phase handshake between ``reg_clk`` and ``clk``,
@@ -248,7 +249,10 @@ shift  scan_clk, tck      ``test_mode`` = 1, ``scan_en`` = 1
 mbist  clk, reg_clk, tck  ``test_mode`` = 0, ``scan_en`` = 0, BIST multiplexers selected
 =====  =================  =============================================================
 
-All port budgets hold in func and mbist, and the scan budget in shift.
+The functional, register and TAP port budgets hold in every mode, against
+``scan_clk`` in shift and capture. The scan ports are budgeted 4.0 ns
+against ``scan_clk`` in shift and capture, and 400 ps (``scan_in``) and
+500 ps (``scan_out``) against ``clk`` in func and mbist.
 Scan capture (``test_mode`` = 1, ``scan_en`` = 0) is timed as a fourth mode
 by the flat check of both levels alone. ``scan_clk`` then clocks every
 register but the TAP's, with the shift period, because stuck-at patterns
@@ -271,7 +275,7 @@ area.
 
 A planned partition of 150 by 90 um (13,500 um^2, taken as its core) holds
 28,000 cells at a mean area of up to 0.135 um^2. The first synthesis gave
-21,064 cells of 3,433 um^2 (a mean of 0.163 um^2), so the core is
+21,064 cells (run 01) of 3,433 um^2 (a mean of 0.163 um^2), so the core is
 (3,433 + 3,511) / 0.54 = 12,860 um^2. The height is set by the 84 um weight
 SRAMs standing full height with 3 um above and below, 90.18 um or 334 rows,
 so the core is 142.6 by 90.2 um and the die 144.8 by 92.3 um. The
@@ -285,7 +289,8 @@ reduced.
 The top outline is 400 by 250 um (1.6:1). The bumps lie on a 50 um grid,
 and an outline that is a multiple of 50 um keeps a 25 um bump margin on
 all four edges, which gives each M9 strap bumps of its net (section 7).
-The 2 x 2 partition array with 12 um channels is 312 by 192 um. The west
+The 2 x 2 partition array with 12 um channels is 312 by 192 um; the
+channels were laid out 10 um wide (run 09). The west
 strip must hold two columns of FIFO macros with their pin access, about
 45 um, so a width of 350 um is too small and 400 um is the next multiple of
 50. A height of 250 um then gives the 1.6:1 ratio. At the mean cell area
@@ -296,27 +301,27 @@ rather than by the top's logic.
 5.3 Placement
 -------------
 
-The partitions, strips and channels are placed as below. Coordinates are in
-um from the southwest corner of the die.
+The partitions, strips and channels are placed as below, as laid out in
+run 09. Coordinates are in um from the southwest corner of the die.
 
-==================  ==========  ===========  ==================================================
-Object              Origin      Orientation  Contents
-==================  ==========  ===========  ==================================================
-``u_carrier0``      (50, 142)   R0           carrier 0, northwest
-``u_carrier1``      (50, 40)    MX           carrier 1, southwest
-``u_carrier2``      (212, 142)  R0           carrier 2, northeast
-``u_carrier3``      (212, 40)   MX           carrier 3, southeast
-west strip          (0, 0)      50 wide      ingress units, FIFO macros, clock root
-east strip          (362, 0)    38 wide      egress registers, rotation
-south strip         (50, 0)     40 high      register port, TAP, BIST control, delay tables
-north strip         (50, 232)   18 high      carrier 2 tone bus, carrier 0 egress
-vertical channel    (200, 40)   12 wide      carrier 2 and 3 tone buses, carrier 0 and 1 egress
-horizontal channel  (50, 130)   12 high      clock trunk, partition control
-==================  ==========  ===========  ==================================================
+==================  ==============  ===========  ==================================================
+Object              Origin          Orientation  Contents
+==================  ==============  ===========  ==================================================
+``u_carrier0``      (55.4, 143.4)   R0           carrier 0, northwest
+``u_carrier1``      (55.4, 41.1)    MX           carrier 1, southwest
+``u_carrier2``      (210.1, 143.4)  R0           carrier 2, northeast
+``u_carrier3``      (210.1, 41.1)   MX           carrier 3, southeast
+west strip          (0, 0)          55 wide      ingress units, FIFO macros, clock root
+east strip          (354.9, 0)      45 wide      egress registers, rotation
+south strip         (55.4, 0)       41 high      register port, TAP, BIST control, delay tables
+north strip         (55.4, 235.8)   14 high      carrier 2 tone bus, carrier 0 egress
+vertical channel    (200.2, 41.1)   10 wide      carrier 2 and 3 tone buses, carrier 0 and 1 egress
+horizontal channel  (55.4, 133.4)   10 high      clock trunk, partition control
+==================  ==============  ===========  ==================================================
 
 The south copies are mirrored so that the clock and control edge of each
 partition faces the horizontal channel. The two channels cross at
-(206, 136), near the die centre.
+(205.2, 138.4), near the die centre.
 
 5.4 Pins and routes
 -------------------
@@ -347,10 +352,10 @@ egress of carriers 0 and 1 takes the reverse route to the east strip.
 Control from the south strip crosses the south partitions on M7 into the
 horizontal channel.
 
-A 12 um channel offers 770 tracks in each direction (M3, M5 and M7 at 36,
-48 and 64 nm vertically, M2, M4 and M6 horizontally). Each half of the
-vertical channel carries one tone bus and one egress pair, 209 signals or
-27% of its tracks.
+A 10 um channel offers about 640 tracks in each direction (M3, M5 and M7
+at 36, 48 and 64 nm vertically, M2, M4 and M6 horizontally). Each half of
+the vertical channel carries one tone bus and one egress pair, 209 signals
+or about a third of its tracks.
 
 5.5 Macros
 ----------
@@ -360,9 +365,9 @@ to M4 only, so M5 and M6 cross the macros. No macro is rotated by 90
 degrees. In a partition placed R0, ``u_wsram0`` stands full height against
 the west core edge, mirrored (MY) so that its pins face east, and
 ``u_wsram1`` stands against the east core edge (R0) with its pins facing
-west. The lane logic lies between them as one region. Each phasor SRAM lies
-beside its lane's weight SRAM toward the control edge, with its pins facing
-the lane's phase logic. The tone input and lane output pins reach over the
+west. The lane logic lies between them as one region. The two phasor SRAMs
+stand back to back at the middle of the edge opposite the control edge,
+each with its pins facing its lane's phase logic. The tone input and lane output pins reach over the
 weight SRAMs on M6.
 
 The four FIFO macros stand in two columns of two in the west strip, all
@@ -375,53 +380,85 @@ whose buses leave between the columns for the north and south strips.
 
 The core clock enters at the southwest corner beside the clock generator.
 Its trunk runs east along the south strip and up the vertical channel to
-the channel crossing, 342 um from the pin, then west and east along the
-horizontal channel to the partition clock pins at (125, 130), (125, 142),
-(287, 130) and (287, 142), 87 um from the crossing. The trunk is routed on
-M6 and M7. The top's register groups branch from the trunk at the crossing,
-with a delay matched to that of the partitions. The planned budgets at the
-SS corner are given below.
+the channel crossing, 339 um from the pin, on five repeaters, then west and
+east along the horizontal channel to the partition clock pins. The top's
+register groups get their tree below the crossing, and the SRAMs' clock
+pins join that tree with a driver of their own. Delay buffers balance the
+two branches against each other first and then against the register tree,
+so that the partitions' registers meet the top's. The planned budgets at
+the SS corner and the figures of run 09 are given below; the west
+partitions' clock pins see ``clk`` at 305 ps and the east ones at 318 ps.
 
-======================================================  =======  ======
-Segment                                                 Planned  Limit
-======================================================  =======  ======
-corner pin to channel crossing                          200 ps
-crossing to partition clock pins                        60 ps
-partition pin to registers and SRAM clock pins          250 ps
-insertion                                               510 ps   595 ps
-skew of all registers of both levels, without derating  60 ps    100 ps
-======================================================  =======  ======
+======================================================  =======  ========  ======
+Segment                                                 Planned  Measured  Limit
+======================================================  =======  ========  ======
+corner pin to partition clock pins                      260 ps   318 ps
+partition pin to registers and SRAM clock pins          250 ps   152 ps
+insertion                                               510 ps   490 ps    595 ps
+skew of all registers of both levels, without derating  60 ps    45 ps     100 ps
+======================================================  =======  ========  ======
 
-Two registers share the trunk up to the crossing, and the path they do not
-share is at most 60 + 250 = 310 ps. A 5% OCV derate, late on one path and
-early on the other, adds 2 x 0.05 x 310 = 31 ps, for a derated skew of about
-91 ps. The late derate raises the insertion to 536 ps. A top register group
-that branched near the root would share only about 30 ps with the
-partitions and would add about 48 ps instead, which is why the groups
-branch at the crossing.
+The plan expected about 91 ps of derated skew between two registers that
+share the trunk up to the crossing, from 60 ps of raw skew and a 5% derate
+on at most 310 ps of unshared path. The timer's worst launch-to-capture
+skew in run 09 is 127 ps, and it lies between a top egress register
+(499 ps, late) and a clock gate of a partition's output FIFO (372 ps,
+early). Clock gates stand one leaf buffer ahead of their registers, about
+50 ps at SS, so a gate's clock pin lies outside the registers' spread, and
+the unshared path is 279 ps on the top's side and 181 ps on the
+partition's, 460 ps in all. A 5% derate on that adds 23 ps, and 34 ps as
+timed, since the late and early analyses see different slews. The
+corrected estimate is therefore the raw spread of 45 ps, plus the 50 ps by
+which a gate leads its registers, plus about 30 ps of derate, about 125 ps;
+the timer's pessimism removal credits the derate on the shared trunk. The
+gate's enable meets its check by 295 ps, so this skew limits no path.
 
 7. Power grid
 =============
 
+7.1 Bumps and layers
+--------------------
+
 VDD and VSS bumps stand on a 50 um checkerboard over the whole die. Bump
 (i, j) is placed at (25 + 50i, 25 + 50j) um for i = 0 to 7 and j = 0 to 4,
-with VDD where i + j is even, which gives 20 bumps per rail.
+with VDD where i + j is even, which gives 20 bumps per rail. M8 and M9
+carry power only. The top's grid is listed below, from the top layer down.
 
-M9 straps run vertically in groups of three 1.4 um straps 2.6 um apart,
-centred at x = 12.5 + 25k for k = 0 to 15, with VDD on even k. M9's
-maximum width is 2 um, so each bump lands on a comb of six 1.6 um M9
-fingers, which joins the nearest strap of its net's group 12.5 um to the
-west (VDD) or east (VSS) and keeps 1.2 um from the other net's group. Each
-group is fed by two or three bumps. M8 straps 1.6 um wide run horizontally
-and alternate VDD and VSS every 5 um. M8 and M9 carry power only. M9 is
-thin (about 0.36 ohm a square), and a single 1.6 um strap per net every
-50 um on M8 and M9 dropped 5% at the partitions' pins, which is why both
-layers are this dense. M7 straps 0.544 um wide alternate every 2.7 um and
-carry the supply down to the partitions' M6 straps, which are the
-partition supply pins, and to the top's M5 and M6 straps and rails. At
-twice that pitch the FIFO SRAMs' corner of the die dropped 2.4% at 1.25
-times peak. Sign-off feeds each rail at a point on every finger of
-its bumps.
+=======  ==========================================  =======  ========  ============
+Layer    Shapes                                      Width    Pitch     Vias below
+=======  ==========================================  =======  ========  ============
+M9       bands of vertical straps, one net a band    1.6 um   2.6 um    arrays at M8
+M9       bump pads, a finger over each M8 strap      1.5 um   2.5 um    arrays at M8
+M8       horizontal straps, VDD and VSS in turn      1.5 um   5.0 um    arrays at M7
+M7       vertical straps, VDD and VSS in turn        0.544    5.4 um    arrays at M6
+M7       over the middle 24 um of each partition     0.544    2.7 um    arrays at M6
+M5, M6   straps of the top's own cells               0.12,    5.4 um    to the rails
+                                                     0.288
+M1, M2   rails                                       0.018    0.54 um   -
+=======  ==========================================  =======  ========  ============
+
+The pitch of a layer counts from a strap to the next one of the same net.
+The M9 straps fill each band between two bump columns, 12 straps of one
+net, and VDD and VSS bands alternate from column to column. A column's VDD
+pads face its VDD band and its VSS pads the other band, so every band is
+fed by the pads of both columns beside it, one every 50 um along its
+length. A pad is a comb of M9 fingers that cross the whole band of its
+net; M9's maximum width of 2 um rules out a solid pad. The fingers stand
+over the M8 straps under the pad, and those over straps of the pad's own
+net take six via arrays each down to M8, so that each bump feeds M8, M7
+and the partitions below it where it stands. M7 reaches the partitions'
+M6 straps, which are the partitions' supply pins, and the top's own M5 and
+M6 straps. The M6 to M7 arrays keep a cut pitch of 0.078 um and the M8 to
+M9 arrays 0.114 um, which the kit's spacing rules require.
+
+The sign-off solver gives each partition's current to the middle of its
+supply straps, which lies beside the bump columns at x = 125 and 275 um.
+Over the middle 24 um of each partition M7 therefore runs at twice the
+density; over whole partitions it would leave the top's clock wires, which
+cross the partitions on M7 alone, 37 ps later (run 08).
+
+7.2 Shares of the limit
+-----------------------
 
 The limit is 3% static drop per rail at 1.25 times the peak-run power. Drop
 is linear in current, so the limit is 2.4% at the peak-run power itself.
@@ -436,18 +473,56 @@ partition, supply pins to cells              0.6%    0.75%     4.7
 sum                                          2.4%    3.0%      18.9
 ===========================================  ======  ========  =============
 
-The top carries the current of all four partitions laterally between bumps
-50 um apart, while a partition is fed from above over its whole area. The
-partition's M5 and M6 straps compete with the multipliers for tracks, so
-they are kept as sparse as its 0.6% allows.
+The top carries the current of all four partitions laterally between bumps,
+while a partition is fed from above over its whole area. The partition's
+M5 and M6 straps compete with the multipliers for tracks, so they are kept
+as sparse as its 0.6% allows.
 
-The activity of the testbench's workload run is the peak load for power and
-IR. The SRAMs have no power views, so each 256x128 macro is counted at
-3.5 mW and each 256x32 at 1.5 mW, their figures at one access per cycle.
-This gives 54 mW for the 20 macros and is conservative for the FIFO and
-weight SRAMs, which are accessed less often. The project's IR script
-reports the drop of both levels at 1.25 times peak and their sum, with
-maps.
+7.3 Peak-run power
+------------------
+
+The activity of the testbench's workload run, over the window in which all
+four FIFOs drain from full while the weights reload, is the peak load for
+power and IR. The SRAMs have no power views of their own. Their Liberty
+power is counted and each 256x128 macro adds 3.5 mW and each 256x32 1.5 mW,
+their figures at one access per cycle. The figures below are estimates for
+the SRAMs and were measured at SS by the sign-off command (run 09).
+
+=========================  ========  ========  ============  =========
+Part                       Logic     Clock     SRAMs         Total
+=========================  ========  ========  ============  =========
+one partition              8.4 mW    1.4 mW    21.3 mW (4)   31.1 mW
+top, own cells and SRAMs   7.9 mW    2.4 mW    25.4 mW (4)   35.7 mW
+whole design               41.4 mW   8.0 mW    110.7 mW      160.0 mW
+=========================  ========  ========  ============  =========
+
+The SRAMs take 69% of the power, and their figures hold the specification's
+3.5 mW and 1.5 mW a macro on top of the Liberty power (11.3 mW and 11.4 mW
+for the four SRAMs of a partition and of the top).
+
+7.4 Measured drop
+-----------------
+
+The drop of run 09 is listed below, by the sign-off command at the
+peak-run power and by the project's own check at 1.25 times that power.
+Every rail keeps more than 10% of its share in both.
+
+=================================  =========  ========  ========  ===========
+Level and check                    Share      VDD       VSS       Margin
+=================================  =========  ========  ========  ===========
+top, sign-off, at 1x               1.8%       1.50%     1.52%     15%
+partition, sign-off, at 1x         0.6%       0.52%     0.45%     12%
+top, own check, at 1.25x           2.25%      1.75%     1.81%     20%
+partition, own check, at 1.25x     0.75%      0.66%     0.57%     12%
+both levels, own check, at 1.25x   3.0%       2.41%     2.38%     20%
+=================================  =========  ========  ========  ===========
+
+The worst points of the top lie at the middles of the partitions, where
+the sign-off solver draws their current, and those of the partition at the
+phasor SRAMs. The own check feeds each bump over its pad, the sign-off
+command at five points along each finger, and the own check reads up to
+0.7 mV less at peak. The maps of run 09 are ``runs/09_ir_*.png``; those of the top
+before the grid was changed are ``runs/08_ir_*.png``.
 
 8. Test
 =======
@@ -455,7 +530,7 @@ maps.
 Scan uses 20 chains, four in each partition and four in the top, with at
 most 1,600 flops each. A level therefore holds up to 6,400 scanned flops.
 The partition has 5,552 flops in four chains of 1,388 and the top 4,620
-in four chains of 1,155, so a load at 100 MHz takes 14 us. The chains are
+in four chains of 1,155 (run 09), so a load at 100 MHz takes 14 us. The chains are
 stitched after placement. Every register of the TAP (on ``tck``) and the
 first stage of each synchronizer are not scanned, and the test enable of
 each clock gate is tied to ``scan_en``. The top leaves 15 flops plain: the
@@ -494,7 +569,7 @@ config        registers, broadcast, refusals and the collisions of interface sec
 bank_swap     swaps requested in the last tone, while idle and at first enable, layer map
 delay_split   split limits, delays changed between symbols, r = 511 to 0, aligned symbol starts
 sos_errors    symbol starts at every FIFO fill level, early and missing starts, reset mid-tone
-backpressure  one egress stream held not ready
+backpressure  one egress stream held not ready, ready dropped at random on six others
 reset_alone   each reset alone in mid-traffic, and an access in the first cycle after it
 reset_all     all resets at minimum length, from a random state and across a register transfer
 mbist         all 20 SRAMs through the TAP, a start during traffic, ``trst_n`` with ``tck`` stopped
