@@ -23,11 +23,17 @@ Run  Level        Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overflow 
 05   bfx_top      269b3bb   sign-off    -297.2      -1,776      +1.7   0         402  100,000 die
 06   bfx_carrier  3e66b15   sign-off    +17.7       0           +12.4  0         0    13,368 die
 07   bfx_top      3e66b15   sign-off    +64.7       0           +16.5  0         0    100,000 die
+08   bfx_top      3e66b15   power, IR   -           -           -      -         -    100,000 die
+09   bfx_carrier  3f99d86   sign-off    +17.7       0           +12.4  0         0    13,368 die
+09   bfx_top      3f99d86   sign-off    +26.2       0           +15.3  0         0    100,000 die
 ===  ===========  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_top_input_registers.rst``, ``04_partition_signoff.rst``,
-``05_top_signoff.rst``, ``06_partition_signoff.rst`` and
-``07_top_signoff.rst``. Runs 04 to 07 are timed by the sign-off command on
-extracted parasitics, with SS setup and FF hold, and count DRC markers
-beyond those of stock blocks.
+``05_top_signoff.rst``, ``06_partition_signoff.rst``,
+``07_top_signoff.rst``, ``08_top_grid.rst`` and ``09_signoff.rst``. Runs 04
+to 09 are timed by the sign-off command on extracted parasitics, with SS
+setup and FF hold, and count DRC markers beyond those of stock blocks. Run
+08 ran only the power and IR checks on the layout of run 07, and solved
+the grid variants that led to run 09. Run 09 is one clean ``make
+signoff`` of both levels.
