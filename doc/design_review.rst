@@ -97,13 +97,13 @@ C1    The partitions' current, which the   serious   Bump pads with via arrays d
       of their straps beside the bump                bump columns, denser M8, and M7 at
       columns, dropped 4.4% at peak                  2.7 um over the partitions' middles
       against the top's 1.8%
-C2    The west trunk branch arrived 22 ps  moderate  Branches balanced against each other   own clock-tree check across
+C2    The west trunk branch arrived 22 ps  moderate  Branches balanced against each other    own clock-tree check across
       after the east one and took the                by delay buffers before the register    both levels
       raw spread past 60 ps                          tree
-C3    Setup repair took out a buffer of    moderate  The top holds its port nets, and from  sign-off port_buffers item
+C3    Setup repair took out a buffer of    moderate  The top holds its port nets, and from   sign-off port_buffers item
       ``trst_n`` and left TAP registers              the clock tree on the cells on them
       on the port itself
-C4    In scan capture the register and     moderate  Capture timed as a fourth mode of the  own flat timing check,
+C4    In scan capture the register and     moderate  Capture timed as a fourth mode of the   own flat timing check,
       core domains become one clock, and             own flat check at SS and FF             capture mode
       hold between them was checked
       nowhere

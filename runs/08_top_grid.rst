@@ -60,8 +60,8 @@ points are the middles of the partitions.
 
 .. image:: 08_ir_bfx_top_VSS.png
    :width: 600
- The solver gives a
-hardened block's current to the middle of each of its supply straps: of
+
+The solver gives a hardened block's current to the middle of each of its supply straps: of
 the 53 mA that the partition's M6 straps take from the top's M7 over
 ``u_carrier0``, 39 mA enter within 10 um of its middle line. Solved with
 the partition's current alone, that middle read 20.6 mV while the top's
