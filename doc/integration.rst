@@ -227,8 +227,15 @@ The limitations below are known at hand-off.
 
 - The SRAM Liberty is characterized at the typical corner only, so timing
   and power figures that rest on it are estimates at SS and FF.
-- The SRAMs have no power views. Each 256x128 macro is assumed to draw
-  3.5 mW and each 256x32 macro 1.5 mW.
+- The SRAMs have no power views of their own. Their Liberty power is
+  counted, and each 256x128 macro adds 3.5 mW and each 256x32 macro 1.5 mW,
+  so the power and drop figures are estimates.
+- The sign-off solver draws each partition's current at the middle of its
+  supply straps, and the top's grid is dense there for it (design
+  specification, section 7).
+- On the worst path from a partition's output FIFO to the top's egress
+  registers, the top uses 565 ps of its 500 ps share at SS and meets
+  timing because the partition uses 316 ps of its share (run 09).
 - Scan capture is timed by the project's own flat check of both levels, not
   by the sign-off command, and only at the shift period, so no pattern can
   capture at speed.
