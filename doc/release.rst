@@ -62,9 +62,10 @@ The limitations below are known at release.
   counted and each 256x128 macro adds 3.5 mW and each 256x32 1.5 mW, as the
   sign-off command counts them.
 - The sign-off solver draws each partition's current at the middle of the
-  partition's supply straps, and the top's grid is dense there for it. With
-  the current spread over the partition, as the own check's solver spreads
-  it, the drop there is lower.
+  partition's supply straps, and the top's grid is dense there for it. A
+  partition's real current is spread over its area.
+- The DRC deck of the sign-off command runs on a sample of windows, 200 of
+  the top's 1,000 and 36 of the partition's 150, in the release runs too.
 - Scan capture is timed by the project's own flat check of both levels, not
   by the sign-off command, and only at the shift period, so no pattern can
   capture at speed.
