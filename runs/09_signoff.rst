@@ -176,7 +176,8 @@ those of the top before the grid change stand in the record of run 08.
 The surviving mutants are those of runs 06 and 07, from the same RTL,
 bench and draw, and are listed in the record of run 07 with the reason
 for each. The DRC deck ran on 200 of the top's 1,000 windows and 36 of the
-partition's 150, in this run and in the release runs alike. The own
+partition's 150, in this run and in the release runs alike; a second draw
+of 200 windows of the top (``--seed 2``) passed as well. The own
 clock-slew report reads 114 ps at SS at the input of the scan clock's
 delay chain; the constraints set no clock-path slew limit, and sign-off's
 clock slew at the registers is 47.9 ps at TT against 60 ps. The flat path split was read in func mode only. Shift and
