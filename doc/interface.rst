@@ -297,7 +297,9 @@ so every carrier's word leaves within four cycles of tone 0 leaving its FIFO.
 -----------------
 
 The register port is a four-phase request/acknowledge port in the
-``reg_clk`` domain. Inputs and outputs are budgeted 2.25 ns.
+``reg_clk`` domain. Inputs and outputs are budgeted 2.25 ns. This section
+describes release 1.1; the differences from release 1.0 are given at its
+end.
 
 .. list-table::
    :header-rows: 1
@@ -319,16 +321,67 @@ The register port is a four-phase request/acknowledge port in the
      - write data, held with the request
    * - ``reg_ack``
      - out
-     - rises when the access is complete and falls after ``reg_req`` falls
+     - rises when a write has been queued or a read is complete, and falls
+       after ``reg_req`` falls
    * - ``reg_rdata[31:0]``
      - out
      - read data, valid while ``reg_ack`` is high (0 after a write)
 
 A transfer has four phases: ``reg_req`` rises, ``reg_ack`` rises, ``reg_req``
-falls, ``reg_ack`` falls. The next request may rise in the cycle after
-``reg_ack`` is seen low. The access itself is carried out in the core domain.
-An access takes about 12 ``reg_clk`` cycles; a write that must wait for a
-resource (sections 3.4 and 4.2) takes longer.
+falls, ``reg_ack`` falls. ``reg_ack`` falls at the first ``reg_clk`` edge at
+which ``reg_req`` is low, and the next request may rise in the cycle after
+``reg_ack`` is seen low.
+
+Writes are posted. The front end holds up to four accesses in a queue, and
+the core domain carries them out one at a time in the order in which they
+were taken. A write is acknowledged as soon as it is queued, so its
+acknowledge does not wait for the core. A read also takes a queue entry. It
+is carried out after every earlier access, and it is acknowledged only once
+it is complete, so a read returns the effect of every write acknowledged
+before it. The acknowledge delays are given below, counted from the first
+``reg_clk`` edge at which ``reg_req`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``reg_ack`` rises
+   * - write, queue not full, core out of reset
+     - within 2 cycles (1 cycle in this release)
+   * - write, queue full
+     - once the oldest access has been carried out
+   * - read, queue empty
+     - about 12 cycles
+   * - read behind queued writes
+     - once those writes and the read have been carried out
+   * - any access while the core is in reset
+     - after the core has left reset (section 4.3)
+
+A write transfer therefore takes at most 5 cycles with a master that raises
+the next request in the cycle after it sees ``reg_ack`` low (4 cycles in
+this release). Writing the 2,176 weight fields of the eight lanes back to
+back, while every lane runs at full rate, takes at most 12,500 cycles
+(62.5 us, half of a 125 us slot), ending with a read that returns after the
+last write has been carried out.
+
+A write that the core refuses or ignores (section 4.2) is acknowledged like
+any other and flagged in ``PERROR``, exactly as when it is not posted. A
+write that must wait for a resource (a weight word behind lane reads, a
+delay-table write during a slope send) waits at the head of the queue, and
+later accesses wait behind it. The register map does not change.
+
+A posted write is ordered against the test access port and against ingress
+only once a later read has been acknowledged. Until then the write can take
+effect after a BIST start through the TAP, or after a symbol start, that
+followed its acknowledge. Software that disables the carriers before a BIST
+start reads ``STATUS`` until ``STATUS[3:0]`` is 0 (section 5.3), and software
+that writes a delay for a given symbol reads the written ``DELAY`` register
+back before that symbol's start.
+
+In release 1.0 every access, write or read, is acknowledged only after the
+core has carried it out, about 12 ``reg_clk`` cycles later, so a write is
+ordered against the TAP and ingress at its acknowledge, and a full weight
+reload takes about 26,000 cycles (131 us).
 
 2.6 Test access port and scan
 -----------------------------
@@ -577,18 +630,36 @@ below.
    * - BIST start while a carrier is enabled or the BIST is busy
      - refused, ``ERROR[8]`` and the TAP's refused bit set; no SRAM is
        touched
+   * - register write while the queue is full
+     - ``reg_ack`` waits until the oldest queued access has been carried out
+   * - register read while writes are queued
+     - the read is carried out after them and returns their effect
+   * - BIST start through the TAP while a posted write is queued (for
+       example a broadcast ``CTRL`` = 0)
+     - the order is free: the start can reach the carriers before the write
+       and is then refused and flagged; a read of ``STATUS`` that returns
+       ``STATUS[3:0]`` = 0 before the start orders them (section 5.3)
+   * - ``DELAY`` write acknowledged shortly before a symbol start
+     - the symbol uses the old or the new delay (free); a read of the written
+       register that is acknowledged before the symbol start makes it the new
+       one
    * - register access while ``rst_n`` acts
      - not accepted; ``reg_ack`` rises only after the core has left reset
-       and carried the access out
-   * - register access in flight when ``rst_n`` asserts
-     - carried out after the reset; if the core had already carried it out,
-       it is carried out again on the reset state (which of the two is free).
-       For an access that the core completed just before the reset took
-       effect, ``reg_ack`` can rise in the first three ``reg_clk`` cycles of
-       the reset, and the access is still carried out again after it
-   * - register access in flight when ``reg_rst_n`` asserts
-     - ``reg_ack`` falls; the core carries the access out once or not at all
-       (free); a request held high after the reset is taken as a new access
+       (for a read, once the core has carried it out)
+   * - register accesses queued when ``rst_n`` asserts
+     - kept; once the core has left reset it carries them out in order on the
+       reset state. The access that the core was carrying out when the reset
+       took effect is carried out again. A write that the core completed
+       before the reset is cleared with the registers that it set. The front
+       end can still acknowledge a write in the first four ``reg_clk`` cycles
+       of the reset, before it sees the reset, and that write is queued and
+       carried out after the reset like the others
+   * - register accesses queued when ``reg_rst_n`` asserts
+     - ``reg_ack`` falls, and the core still carries out every queued access
+       exactly once. A read that was waiting is carried out but not answered,
+       and a request held high after the reset is taken as a new access
+   * - register accesses queued when ``rst_n`` and ``reg_rst_n`` act together
+     - dropped; the queue is emptied (section 4.3)
    * - BIST start in flight when ``rst_n`` asserts
      - the BIST stops; if the TAP's request is still up after the reset, the
        BIST starts again
@@ -613,17 +684,27 @@ state of the registers.
      - every core register is reset: FIFOs emptied, partitions disabled with
        bank 0 active, delay table and error flags cleared, ``ROT_MAX`` 72,
        BIST stopped with done, busy and fail bits clear, ingress ready,
-       egress valid and rotation valid low; the register port takes no
-       access until the core has left reset
+       egress valid and rotation valid low. The register queue is kept, and
+       the register port takes no new access until the core has left reset
+       and finished its start-up, about 7 ``reg_clk`` cycles after the reset
+       ends
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - the register port front end is reset and ``reg_ack`` falls; no core
-       register changes
+     - the register port handshake is reset and ``reg_ack`` falls; the queue
+       is kept and the core drains it; no core register changes
    * - ``trst_n``
      - 10 ns
      - the TAP enters Test-Logic-Reset with IDCODE selected, and the TAP's
        BIST request and control register are cleared; the BIST itself is not
        stopped
+
+Applied together, ``rst_n`` and ``reg_rst_n`` must overlap by at least
+4 ``reg_clk`` cycles (20 ns). Each then also acts as above, and the register
+queue is emptied, dropping every queued access, as at power-up. Applied
+apart, one must start at least 4 ``reg_clk`` cycles after the other has
+ended. Between these two cases the queue can be left inconsistent, because
+each clock domain sees the other reset through its own synchronizer. At
+power-up both resets must be applied together.
 
 A register access may start in the first ``reg_clk`` cycle after
 ``reg_rst_n`` ends, and is answered once the core is out of reset. Ingress
@@ -694,7 +775,9 @@ The 20 SRAMs are numbered as below, for the mask and the fail bits.
 ------------
 
 A start is accepted only while every carrier is disabled and no run is busy;
-otherwise it is refused and flagged. An accepted start clears done, refused
+otherwise it is refused and flagged. Because register writes are posted
+(section 2.5), software that has just disabled the carriers reads
+``STATUS`` until ``STATUS[3:0]`` is 0 before it starts the BIST. An accepted start clears done, refused
 and every fail bit and sets busy. Each partition with any of its four mask
 bits set runs March C- on all four of its SRAMs, and the top runs it on each
 FIFO whose mask bit is set. March C- takes 10 accesses per word, 2,560

@@ -215,6 +215,9 @@ clocks are held. The crossings are all at the top and are the following:
   ``clk``, with the mask held while the request is high,
 - the release of ``rst_n`` and ``reg_rst_n`` into their domains.
 
+In release 1.1 the register port crosses through a queue instead of the
+handshake (section 11.3).
+
 4.2 Resets
 ----------
 
@@ -614,3 +617,143 @@ DRC and LVS                                  stock block's classes only  sign-of
 The project's scripts also cover flat timing across both levels. Until a
 clean rebuild passes at both levels, each miss is listed in
 ``signoff/pending`` with its figure.
+
+11. Register queue (release 1.1)
+================================
+
+11.1 Structure
+--------------
+
+Release 1.0 carries every register access through a four-phase handshake
+between the two domains and answers it only after the core has carried it
+out, so an access costs about 12 ``reg_clk`` cycles and a reload of every
+weight (2,176 fields) about 131 us, more than one 125 us slot. Release 1.1
+posts writes into a queue, so that a weight reload fits in half a slot. The
+partitions, the ports, the floorplan, the grid and the clock trunk are those
+of release 1.0, and the change is made as an ECO on its routed database.
+
+The register port then has three parts, listed below.
+
+=================  ========  ================================================================
+Unit               Clock     Function
+=================  ========  ================================================================
+``u_reg_front``    reg_clk   handshake, queue storage and write pointer, read answer
+``u_reg_drain``    clk       read pointer, head entry held, handshake with the engine
+``u_reg_engine``   clk       decode and access, unchanged from release 1.0
+=================  ========  ================================================================
+
+The queue has four entries of 49 bits (write flag, address and data). A read
+takes an entry too, so the queue itself orders it behind every earlier
+write. The front end stores an entry, advances the write pointer and
+acknowledges a write in the cycle after it samples the request. For a read
+it waits until the synchronized read pointer equals the write pointer, then
+answers with the engine's held read data. The drain takes the head entry
+into its own registers when the synchronized write pointer shows it and the
+engine is idle, runs it through the engine's release 1.0 handshake, and
+advances the read pointer when the engine acknowledges it. An entry thus
+leaves the queue only after it has been carried out.
+
+11.2 Depth and rate
+-------------------
+
+A transfer takes A + 3 ``reg_clk`` cycles for an acknowledge A cycles after
+the request, with a master that raises the next request in the cycle after
+it sees ``reg_ack`` low. The front end acknowledges with A = 1, so a write
+arrives every 4 cycles (20 ns), and 2,176 fields take 8,704 cycles. With the
+specification's bound of A = 2 they take 10,880 cycles, and at A = 4
+they would take 15,232, over the target of 12,500.
+
+The core spends about 16 core cycles on a write: 2 to 3 cycles to see the
+write pointer, 2 to synchronize the drain's request into the engine, 2 to
+decode, 4 to 8 on the configuration bus (a weight word waits up to four
+cycles for a free SRAM cycle), one to acknowledge and 4 to return to idle.
+That is less than the 20 ns between writes, so the queue does not fill at
+the target rate. Seen from the front end an entry stays occupied for about
+7 ``reg_clk`` cycles, because the read pointer needs 2 to 3 more cycles to
+return, so two entries are the most that a back-to-back reload holds. The
+other two leave room for writes that wait at the head of the queue: a delay
+write waits up to 8 core cycles while its carrier's slopes are sent. A read
+in an empty queue takes about 12 cycles, as in release 1.0.
+
+11.3 Crossings and resets
+-------------------------
+
+Every signal that crosses between the two domains leaves a register and is
+listed below. The synchronizers are ``bfx_sync`` instances of two stages.
+
+=============================  ========  ========  ====================================================
+Signal                         From      To        Crossing
+=============================  ========  ========  ====================================================
+write pointer, Gray, 3 bits    reg_clk   clk       synchronizer
+read pointer, Gray, 3 bits     clk       reg_clk   synchronizer
+queue entries                  reg_clk   clk       held, taken by the drain under the synchronized
+                                                   write pointer
+engine read data               clk       reg_clk   held, taken by the front end when the synchronized
+                                                   read pointer equals the write pointer
+``core_up``                    clk       reg_clk   synchronizer, no new access while it is low
+``rst_n`` pin                  pin       reg_clk   synchronizer, for the queue reset
+``reg_rst_n`` pin              pin       clk       synchronizer, for the queue reset
+=============================  ========  ========  ====================================================
+
+An entry is written two or more ``reg_clk`` cycles before its pointer
+value can be seen in the core domain, and it is not written again until the
+read pointer has come back past it, so the held entry is stable whenever the
+drain takes it. The engine's read data are written before it acknowledges,
+and nothing else can be queued before the front end has answered the read.
+
+Each reset alone keeps the queue. With ``rst_n`` alone the drain and the
+engine restart, and the entry that was being carried out is carried out
+again on the reset state, because the read pointer had not yet passed it.
+With ``reg_rst_n`` alone only the handshake is reset and the drain empties
+the queue by itself. The pointers are set to zero only while both resets
+act: the front end zeroes the write pointer while its own reset and the
+synchronized ``rst_n`` are both low, and the drain zeroes the read pointer
+while its own reset and the synchronized ``reg_rst_n`` are both low. Each
+domain sees both resets through synchronizers of two or three stages, so an
+overlap of 4 ``reg_clk`` cycles (20 ns) is seen by both, and a gap of as
+long is seen by neither. The interface specification, section 4.3, states
+these lengths.
+
+11.4 Layout change
+------------------
+
+The ECO starts from the routed top database of release 1.0, which make
+rebuilds from the frozen scripts. The old front end's cells are removed,
+and the new front end and drain are placed in the south strip beside the
+register port pins, where the old front end stood, with every other cell
+locked. Each new flop is clocked from the nearest leaf of its own clock
+tree, and the scan flops among them join the nearest top scan chain, which
+stays within 1,600 flops. Only nets whose pins changed are routed again. The
+figures of the change are in the run record of the ECO.
+
+11.5 Egress budget
+------------------
+
+On the path from a west partition's output FIFO to the east egress strip the
+top spent 565 ps at SS against its 500 ps share in release 1.0 (run 09),
+428 ps of it in ten repeaters across the vertical channel and the north
+strip, about 300 um from the west partitions. The partition spent 316 ps.
+The floorplan sets this distance, and the repeaters lie outside the ECO's
+area, so the budget of the output FIFO ports (``out0_*``, ``out1_*``)
+follows the floorplan instead of an equal split where the path allows it.
+
+Of the 1,000 ps period, 30 ps are setup uncertainty. The top's part of the
+path needs 565 ps, and the partition's 316 ps, 881 ps together, which
+leaves 89 ps. The split below gives the top 35 ps of it and the partition
+84 ps, so that the partition keeps the larger margin for a future layout of
+its own.
+
+=============================================  =========  =========  ======================
+Ports                                          Partition  Top        Measured (run 09), SS
+=============================================  =========  =========  ======================
+``out*_valid``, ``out*_tag``, ``out*_data``    400 ps     600 ps     316 ps, 565 ps
+``out0_ready``, ``out1_ready``                 500 ps     500 ps     see below
+every other port                               500 ps     500 ps     section 5.4
+=============================================  =========  =========  ======================
+
+The ready inputs keep the equal split. Behind them the partition updates
+its FIFO count, which takes about 400 ps from the pin at SS and misses
+a 400 ps share by 68 ps (run 10). The partition is signed off again on its
+unchanged layout with an external delay of 600 ps at the FIFO outputs. Its
+layout flow keeps the equal split, so that the partition's release 1.0
+layout is rebuilt to the byte.
