@@ -318,9 +318,9 @@ include flow/handoff.mk
 bump_setting   = $(shell sed -n 's/^set $(1)  *//p' flow/bfx_top.cfg.tcl)
 bump_sources   = $(PYTHON) flow/bump_sources.py $(1) --pad $(call bump_setting,bump_pad) \
                    --points $(call bump_setting,bump_feed_points) \
-                   --size $(call bump_setting,bump_feed_size) --check signoff/bfx_top.toml
+                   --size $(call bump_setting,bump_feed_size) --check signoff/bfx_top.common.toml
 
-$(BUILD)/bfx_top/bump_sources.pass: $(BUILD)/bfx_top/reports/bump_fingers.txt signoff/bfx_top.toml \
+$(BUILD)/bfx_top/bump_sources.pass: $(BUILD)/bfx_top/reports/bump_fingers.txt signoff/bfx_top.common.toml \
                                     flow/bump_sources.py flow/bfx_top.cfg.tcl
 	$(call bump_sources,$<) | tee $@
 
