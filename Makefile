@@ -312,6 +312,7 @@ include tb/activity.mk
 include checks/ir.mk
 include checks/timing.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
