@@ -346,18 +346,24 @@ before it. The acknowledge delays are given below, counted from the first
 
    * - Access
      - ``reg_ack`` rises
-   * - write, queue not full, core out of reset
+   * - write, queue not full, core up
      - within 2 cycles (1 cycle in this release)
    * - write, queue full
-     - once the oldest access has been carried out
+     - 1 cycle after the front end has seen the oldest access carried out
    * - read, queue empty
-     - about 12 cycles
+     - at most 20 cycles
    * - read behind queued writes
      - once those writes and the read have been carried out
-   * - any access while the core is in reset
-     - after the core has left reset (section 4.3)
+   * - any access while the core is down
+     - once the core is up again (section 4.3)
 
-A write transfer therefore takes at most 5 cycles with a master that raises
+The queue counts as full while the front end holds four accesses that it
+has not yet seen carried out. It sees an access carried out 2 to 3 cycles
+after the core has finished it, because the read pointer is synchronized
+into the ``reg_clk`` domain. The core counts as down from at most 4 cycles
+after ``rst_n`` asserts until at most 8 cycles after it is released (the
+core's start-up), and up otherwise. A write transfer therefore takes at
+most 5 cycles with a master that raises
 the next request in the cycle after it sees ``reg_ack`` low (4 cycles in
 this release). Writing the 2,176 weight fields of the eight lanes back to
 back, while every lane runs at full rate, takes at most 12,500 cycles
@@ -639,21 +645,31 @@ below.
      - the order is free: the start can reach the carriers before the write
        and is then refused and flagged; a read of ``STATUS`` that returns
        ``STATUS[3:0]`` = 0 before the start orders them (section 5.3)
+   * - partition write carried out while the BIST is busy (a write posted
+       before a BIST start that was not ordered by a read, or a write made
+       during the run)
+     - carried out; the run's fail bits, the lanes' output and the contents
+       of the SRAMs that the write or the enabled lanes touch are not
+       defined. Software orders its writes before a start by the read of
+       section 5.3 and writes no partition register while the BIST is busy
+   * - write of 1 to an ``ERROR`` bit in the cycle in which the error sets it
+     - the bit stays set
    * - ``DELAY`` write acknowledged shortly before a symbol start
      - the symbol uses the old or the new delay (free); a read of the written
        register that is acknowledged before the symbol start makes it the new
        one
-   * - register access while ``rst_n`` acts
-     - not accepted; ``reg_ack`` rises only after the core has left reset
-       (for a read, once the core has carried it out)
+   * - register access while the core is down (section 2.5)
+     - not accepted; ``reg_ack`` rises only once the core is up again (for a
+       read, once the core has carried it out). The queue is not reset by
+       ``rst_n``, so the front end can still take a write in the first 4
+       cycles of the reset, before it sees the core down
    * - register accesses queued when ``rst_n`` asserts
      - kept; once the core has left reset it carries them out in order on the
        reset state. The access that the core was carrying out when the reset
        took effect is carried out again. A write that the core completed
-       before the reset is cleared with the registers that it set. The front
-       end can still acknowledge a write in the first four ``reg_clk`` cycles
-       of the reset, before it sees the reset, and that write is queued and
-       carried out after the reset like the others
+       before the reset is cleared with the registers that it set. A read
+       that the core completed before the reset returns the value read,
+       because the engine's read data are not reset
    * - register accesses queued when ``reg_rst_n`` asserts
      - ``reg_ack`` falls, and the core still carries out every queued access
        exactly once. A read that was waiting is carried out but not answered,
@@ -671,7 +687,8 @@ below.
 ----------
 
 Each domain has its own reset. The minimum lengths hold for a start from any
-state of the registers.
+state of the registers, with the exception of the register queue given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -684,10 +701,9 @@ state of the registers.
      - every core register is reset: FIFOs emptied, partitions disabled with
        bank 0 active, delay table and error flags cleared, ``ROT_MAX`` 72,
        BIST stopped with done, busy and fail bits clear, ingress ready,
-       egress valid and rotation valid low. The register queue is kept, and
-       the register port takes no new access until the core has left reset
-       and finished its start-up, about 7 ``reg_clk`` cycles after the reset
-       ends
+       egress valid and rotation valid low. The register queue, its
+       pointers and the engine's read data are kept, and the register port
+       takes no new access while the core is down (section 2.5)
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register port handshake is reset and ``reg_ack`` falls; the queue
@@ -698,13 +714,15 @@ state of the registers.
        BIST request and control register are cleared; the BIST itself is not
        stopped
 
-Applied together, ``rst_n`` and ``reg_rst_n`` must overlap by at least
-4 ``reg_clk`` cycles (20 ns). Each then also acts as above, and the register
+Every clock runs while its reset acts. Applied together, ``rst_n`` and
+``reg_rst_n`` must overlap by at least 4 ``reg_clk`` cycles (20 ns). Each then also acts as above, and the register
 queue is emptied, dropping every queued access, as at power-up. Applied
 apart, one must start at least 4 ``reg_clk`` cycles after the other has
 ended. Between these two cases the queue can be left inconsistent, because
 each clock domain sees the other reset through its own synchronizer. At
-power-up both resets must be applied together.
+power-up both resets must be applied together: from an arbitrary state,
+only both resets together define the queue, and a reset alone keeps
+whatever the queue holds.
 
 A register access may start in the first ``reg_clk`` cycle after
 ``reg_rst_n`` ends, and is answered once the core is out of reset. Ingress

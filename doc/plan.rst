@@ -695,10 +695,14 @@ engine read data               clk       reg_clk   held, taken by the front end 
 ``reg_rst_n`` pin              pin       clk       synchronizer, for the queue reset
 =============================  ========  ========  ====================================================
 
-An entry is written two or more ``reg_clk`` cycles before its pointer
-value can be seen in the core domain, and it is not written again until the
-read pointer has come back past it, so the held entry is stable whenever the
-drain takes it. The engine's read data are written before it acknowledges,
+An entry is written at the same ``reg_clk`` edge as its pointer, and the
+drain takes it no earlier than two core cycles after its synchronizer first
+samples the new pointer. The constraints bound every path between the two
+domains to one core period (1 ns), and an entry is not written again until
+the read pointer has come back past it, so the held entry is stable
+whenever the drain takes it. The drain takes no entry before the engine has
+finished its start-up, 15 core cycles after ``rst_n``, so a pointer zeroed
+by both resets has reached it first. The engine's read data are written before it acknowledges,
 and nothing else can be queued before the front end has answered the read.
 
 Each reset alone keeps the queue. With ``rst_n`` alone the drain and the
@@ -739,9 +743,10 @@ follows the floorplan instead of an equal split where the path allows it.
 
 Of the 1,000 ps period, 30 ps are setup uncertainty. The top's part of the
 path needs 565 ps, and the partition's 316 ps, 881 ps together, which
-leaves 89 ps. The split below gives the top 35 ps of it and the partition
-84 ps, so that the partition keeps the larger margin for a future layout of
-its own.
+leaves 89 ps on the whole path. Each level's own sign-off charges the 30 ps
+to its share, so under the split below the partition keeps 54 ps of its
+400 ps and the top 5 ps of its 600 ps. The top's part lies outside the
+ECO's area and is not changed by it.
 
 =============================================  =========  =========  ======================
 Ports                                          Partition  Top        Measured (run 09), SS
