@@ -17,3 +17,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 set core_clock clk
 source [file join [file dirname [info script]] bfx_carrier.common.tcl]
+source [file join [file dirname [info script]] bfx_carrier.outfifo.tcl]

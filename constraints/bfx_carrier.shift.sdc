@@ -18,3 +18,4 @@ set_case_analysis 1 [get_ports scan_en]
 
 set core_clock scan_clk
 source [file join [file dirname [info script]] bfx_carrier.common.tcl]
+source [file join [file dirname [info script]] bfx_carrier.outfifo.tcl]

@@ -27,9 +27,15 @@ sdc = ["constraints/bfx_carrier.mbist.sdc"]
 # ---------------------------------------------------------------- port budgets
 
 # Every port is synchronous to the clock pin, and the top and the partition
-# each take half of the period across the boundary.
+# each take half of the period across the boundary, except at the output
+# FIFO outputs. Those reach the east egress strip through the top's channel
+# repeaters, so the top takes 600 ps there and the partition 400 ps.
 [[timing.port]]
-name = ["tone_*", "out0_*", "out1_*", "cfg_*", "slope_*", "enable", "error", "mbist_*", "rst_n", "scan_in*", "scan_out*"]
+name = ["out0_valid", "out0_tag*", "out0_data*", "out1_valid", "out1_tag*", "out1_data*"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["tone_*", "out0_ready", "out1_ready", "cfg_*", "slope_*", "enable", "error", "mbist_*", "rst_n", "scan_in*", "scan_out*"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
