@@ -675,7 +675,8 @@ below.
        exactly once. A read that was waiting is carried out but not answered,
        and a request held high after the reset is taken as a new access
    * - register accesses queued when ``rst_n`` and ``reg_rst_n`` act together
-     - dropped; the queue is emptied (section 4.3)
+     - dropped and the queue emptied (section 4.3); an access that the core
+       had already started can still be carried out (free)
    * - BIST start in flight when ``rst_n`` asserts
      - the BIST stops; if the TAP's request is still up after the reset, the
        BIST starts again
@@ -714,15 +715,17 @@ below.
        BIST request and control register are cleared; the BIST itself is not
        stopped
 
-Every clock runs while its reset acts. Applied together, ``rst_n`` and
-``reg_rst_n`` must overlap by at least 4 ``reg_clk`` cycles (20 ns). Each then also acts as above, and the register
-queue is emptied, dropping every queued access, as at power-up. Applied
-apart, one must start at least 4 ``reg_clk`` cycles after the other has
-ended. Between these two cases the queue can be left inconsistent, because
-each clock domain sees the other reset through its own synchronizer. At
-power-up both resets must be applied together: from an arbitrary state,
-only both resets together define the queue, and a reset alone keeps
-whatever the queue holds.
+Every clock runs while its reset acts. ``reg_rst_n`` counts as applied
+together with ``rst_n`` when it acts at a ``reg_clk`` edge at which the
+front end sees the core down, that is from at most 4 cycles after ``rst_n``
+asserts until at most 8 cycles after it is released (section 2.5). Each
+reset then also acts as above, and the register queue is emptied, dropping
+the queued accesses, as at power-up. Outside that window each reset acts
+alone, and at its edges either outcome can occur (free). The two domains
+agree on the queue in every case, because the core domain empties its side
+only on the front end's request. At power-up both resets must be applied
+together: from an arbitrary state only both resets together define the
+queue, and a reset alone keeps whatever the queue holds.
 
 A register access may start in the first ``reg_clk`` cycle after
 ``reg_rst_n`` ends, and is answered once the core is out of reset. Ingress

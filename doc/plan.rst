@@ -651,7 +651,9 @@ answers with the engine's held read data. The drain takes the head entry
 into its own registers when the synchronized write pointer shows it and the
 engine is idle, runs it through the engine's release 1.0 handshake, and
 advances the read pointer when the engine acknowledges it. An entry thus
-leaves the queue only after it has been carried out.
+leaves the queue only after it has been carried out. The front end alone
+decides when the queue is emptied, and asks the drain to follow by a flush
+request and acknowledge (section 11.3).
 
 11.2 Depth and rate
 -------------------
@@ -691,8 +693,8 @@ queue entries                  reg_clk   clk       held, taken by the drain unde
 engine read data               clk       reg_clk   held, taken by the front end when the synchronized
                                                    read pointer equals the write pointer
 ``core_up``                    clk       reg_clk   synchronizer, no new access while it is low
-``rst_n`` pin                  pin       reg_clk   synchronizer, for the queue reset
-``reg_rst_n`` pin              pin       clk       synchronizer, for the queue reset
+flush request                  reg_clk   clk       synchronizer
+flush acknowledge              clk       reg_clk   synchronizer
 =============================  ========  ========  ====================================================
 
 An entry is written at the same ``reg_clk`` edge as its pointer, and the
@@ -701,22 +703,24 @@ samples the new pointer. The constraints bound every path between the two
 domains to one core period (1 ns), and an entry is not written again until
 the read pointer has come back past it, so the held entry is stable
 whenever the drain takes it. The drain takes no entry before the engine has
-finished its start-up, 15 core cycles after ``rst_n``, so a pointer zeroed
-by both resets has reached it first. The engine's read data are written before it acknowledges,
+finished its start-up, 15 core cycles after ``rst_n``. The engine's read data are written before it acknowledges,
 and nothing else can be queued before the front end has answered the read.
 
 Each reset alone keeps the queue. With ``rst_n`` alone the drain and the
 engine restart, and the entry that was being carried out is carried out
 again on the reset state, because the read pointer had not yet passed it.
 With ``reg_rst_n`` alone only the handshake is reset and the drain empties
-the queue by itself. The pointers are set to zero only while both resets
-act: the front end zeroes the write pointer while its own reset and the
-synchronized ``rst_n`` are both low, and the drain zeroes the read pointer
-while its own reset and the synchronized ``reg_rst_n`` are both low. Each
-domain sees both resets through synchronizers of two or three stages, so an
-overlap of 4 ``reg_clk`` cycles (20 ns) is seen by both, and a gap of as
-long is seen by neither. The interface specification, section 4.3, states
-these lengths.
+the queue by itself. The pointers are set to zero only when both resets
+act, and the front end decides this alone, so that a reset of the register
+port just after the end of a core reset cannot zero one pointer and not the
+other: while its own reset acts and it sees the core down (``core_up`` low,
+which covers the core's reset and start-up), it zeroes the write pointer,
+takes no access and raises a flush request. The drain zeroes its read
+pointer, drops its request to the engine and takes no entry while it sees
+the flush request, and returns it as the flush acknowledge. The front end
+clears the request once it sees the acknowledge, and takes accesses again
+once the acknowledge has fallen. The interface specification, section 4.3,
+gives the resulting window.
 
 11.4 Layout change
 ------------------
