@@ -108,3 +108,78 @@ C4    In scan capture the register and     moderate  Capture timed as a fourth m
       hold between them was checked
       nowhere
 ====  ===================================  ========  ======================================  ============================
+
+3. ECO 1 (release 1.1)
+======================
+
+The plan of ECO 1 was worked through with concrete cases before the change
+was specified. The faults shown are listed below with the fix and the run
+that covers each. Runs are those of the release 1.1 testbench.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix                                     Covered by
+====  ===================================  ========  ======================================  ============================
+E1    A write acknowledged in the first    serious   ``rst_n`` alone keeps the queue, and    reset_alone (``rst_n`` in
+      cycles of a core reset, before the             the core carries out every queued       2.5 ns steps around two
+      front end sees it, is dropped when             write once it has left reset            write acknowledges, every
+      the front end empties its side                                                         acknowledged write once)
+E2    ``reg_rst_n`` at its minimum length  moderate  ``reg_rst_n`` alone resets only the     reset_alone (minimum length
+      with the queue full resets the                 handshake, and the queue drains by      with the queue full and a
+      write pointer, and a replayed                  itself                                  ``BANK`` write queued)
+      ``BANK`` write swaps twice
+E3    A 4-cycle acknowledge gives 15,232   moderate  Acknowledge in 1 cycle (at most 2),     reload (``reload_cycles``
+      cycles for the reload, over the                four entries                            8,709) and the bound on
+      12,500 target                                                                          every write's acknowledge
+E4    A BIST start right after a posted    moderate  A posted write is ordered against the   mbist (start after the
+      broadcast ``CTRL`` = 0 can reach               TAP and ingress only by a later read,   read-back accepted, 12
+      the carriers first and is refused;             and the BIST procedure reads            starts raced without it),
+      a ``DELAY`` write can miss its                 ``STATUS`` before a start               workload and delay_split
+      symbol                                                                                 (delays read back)
+E5    The egress path's repeaters lie      minor     Output FIFO outputs budgeted 400 ps     run 10 (partition sign-off
+      outside the ECO's area, so the top             in the partition and 600 ps in the      under the new budget), run
+      keeps its 565 ps against 500                   top; the ready inputs keep 500 ps,      11 (flat split)
+                                                     which their FIFO count needs
+====  ===================================  ========  ======================================  ============================
+
+The changed interface and design specifications were then given, with the
+requirements alone, to a reviewer who had no part in them. The faults shown
+are listed below. Q4 changed the design, and the others the specifications.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix or reason for none                  Covered by
+====  ===================================  ========  ======================================  ============================
+Q1    A read completed just before         moderate  None in the design: the engine's read   reset_all (a write and its
+      ``rst_n`` is answered with the                 data have no reset. The specification   read-back with each reset
+      reset value of the read data                   now says so                             in each core cycle)
+Q2    A posted write lands on a partition  moderate  Outcome stated (fail bits, lanes and    mbist (a partition write
+      during a BIST run                              SRAM contents not defined); software    during a run)
+                                                     orders writes by the ``STATUS`` read
+Q3    An entry changes at the edge of its  moderate  The argument rests on the 1 ns bound    sign-off crossings and
+      pointer, not two cycles before it              of every path between the domains       constrained checks of the
+                                                                                             ECO
+Q4    With resets 3 ns apart, one domain   moderate  The front end alone decides that both   reset_all (both resets and
+      zeroes its pointer and the other               resets acted and the drain follows by   each alone in each core
+      does not, and stale entries run                a flush request and acknowledge         cycle of a transfer)
+Q5    A reset alone from a random state    moderate  The queue is named as the exception:    reset_all (random start,
+      replays random entries                         only both resets define it              both resets)
+Q6    The minimum ``rst_n`` lies inside    moderate  The window in which the core counts as  reset_alone (answers during
+      the front end's blind window, so               down is given in cycles, and the queue  ``rst_n`` only in its first
+      the acknowledge rules contradict               is not in reset                         4 cycles, an access in the
+      each other                                                                             first cycle after it)
+Q7    The egress margins add to 119 ps     moderate  Counted per level: 54 ps in the         run 10, run 11
+      against 89 ps                                  partition, 5 ps in the top
+Q8    A ``DELAY`` write in the ninth       minor     None: the symbol uses the table         delay_split
+      cycle of a slope send                          snapshot taken at its start, as in
+                                                     release 1.0
+Q9    A stuck symbol start holds a         moderate  None: a waiting access blocks the port  not covered; listed in the
+      ``DELAY`` write, and the port                  in release 1.0 as well, and ``rst_n``   release note
+      blocks behind it                               recovers it
+Q10   A W1C write meets a set of the same  minor     Stated: the set wins, as the logic of   not covered
+      ``ERROR`` bit                                  release 1.0 does
+Q11   The acknowledge bounds are given as  minor     Maxima given: 2 cycles for a write,     every run (each write and
+      about                                          20 for a read in an empty queue         read held to its bound)
+Q12   The resets do not say that the       minor     Stated: every clock runs while its      every run
+      clocks run                                     reset acts
+Q13   The list of unscanned flops is not   minor     The design specification, section 8,    the ECO's chain report and
+      updated for the new synchronizers              lists them for release 1.1              the scan shift test
+====  ===================================  ========  ======================================  ============================

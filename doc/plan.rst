@@ -591,6 +591,30 @@ latency   ``FIGURE latency_cycles N``  largest latency (interface section 1.5)  
 Further checks are a scan shift simulation through each chain and a short
 four-state simulation in which no control output is unknown after reset.
 
+The testbench of release 1.1 keeps twelve runs. It adds the reload run and
+holds the SRAM fault case in the mbist run, and its register model
+acknowledges a write once it is queued, so that an effect on traffic
+counts only once a later read has answered. The runs that changed are
+listed below.
+
+============  ===========================================================================
+Run           Checks added in release 1.1
+============  ===========================================================================
+workload      weight reload at the new rate, each delay write read back
+reload        the 2,176 weight fields of the eight lanes back to back at full rate, then a read
+config        reads after posted writes, refusals while writes are posted, a full queue
+reset_alone   each reset alone with writes queued, ``rst_n`` in each phase around acknowledges
+reset_all     both resets together and each alone in each core cycle of a transfer
+mbist         a start after the ``STATUS`` read-back, starts raced against a posted disable,
+              the SRAM fault case
+============  ===========================================================================
+
+The reload run prints ``FIGURE reload_cycles N``, the ``reg_clk`` cycles
+from the first request to the acknowledge of the closing read, which must
+be at most 12,500. No other run prints it. Every write is held to an
+acknowledge within 2 cycles while the queue has room, and every read in an
+empty queue to 20 cycles.
+
 10. Sign-off
 ============
 
