@@ -313,6 +313,7 @@ include checks/ir.mk
 include checks/timing.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/layout.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
