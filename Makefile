@@ -314,6 +314,7 @@ include checks/timing.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/layout.mk
+include eco/checks.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
@@ -373,7 +374,7 @@ signoff-own-cases: check-floorplan-case check-gates-case bump-sources-case gate-
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them, so that a partial failure still shows what else passed.
-CI_STEPS := model lock function-carrier function-top flow
+CI_STEPS := model lock function-carrier function-top function-top_eco flow
 
 ci:
 	@passed=0; failed=0; \
@@ -396,6 +397,9 @@ ci-lock:
 
 ci-function-%:
 	$(SIGNOFF) run signoff/bfx_$*.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_$*_function
+
+# the ECO's function checks run on the patched copy of the RTL and bench
+ci-function-top_eco: eco-sources
 
 ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
          $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case \

@@ -29,3 +29,30 @@ $(ECO_SOURCE_DIR)/.patched: $(ECO_DIR)/sources.stamp
 	  patch -d $(ECO_SOURCE_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+# ---------------------------------------------------------------- frozen table
+
+# The sign-off's frozen table names every release cell that the ECO stage
+# removed. It is generated from the stage's cell report, committed, and
+# must still equal what the stage reports.
+ECO_FROZEN       = signoff/bfx_top_eco.frozen.toml
+ECO_CELL_REPORT  = $(BUILD)/bfx_top_eco/reports/eco_cells.txt
+eco_frozen       = $(PYTHON) flow/eco_frozen.py $(1) --start build/bfx_top/final.def \
+                     --unit u_reg_front --unit u_reg_drain
+
+.PHONY: eco-frozen eco-frozen-case
+
+eco-frozen: $(BUILD)/bfx_top_eco/final.odb
+	$(call eco_frozen,$(ECO_CELL_REPORT)) --output $(ECO_FROZEN)
+
+$(BUILD)/bfx_top_eco/frozen.pass: $(BUILD)/bfx_top_eco/final.odb $(ECO_FROZEN) flow/eco_frozen.py
+	$(call eco_frozen,$(ECO_CELL_REPORT)) --check $(ECO_FROZEN) | tee $@
+
+# A report with one more removed release cell must be refused.
+eco-frozen-case: $(BUILD)/bfx_top_eco/final.odb
+	mkdir -p $(ECO_DIR)/cases
+	cp $(ECO_CELL_REPORT) $(ECO_DIR)/cases/eco_cells.txt
+	echo "removed  _99999_  INVx1_ASAP7_75t_R  1.0  1.0" >> $(ECO_DIR)/cases/eco_cells.txt
+	$(call eco_frozen,$(ECO_DIR)/cases/eco_cells.txt) --check $(ECO_FROZEN) > $(ECO_DIR)/cases/frozen.log 2>&1; \
+	  status=$$?; cat $(ECO_DIR)/cases/frozen.log; test $$status -eq 1
+	grep -q "FAIL .* differs" $(ECO_DIR)/cases/frozen.log
