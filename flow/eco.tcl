@@ -43,6 +43,9 @@ set boundary_signals {
 
 set boundary_inverter INVx1_ASAP7_75t_R
 
+# release paths left with less hold than this at either corner are repaired
+set release_hold_margin 10
+
 # New cells start within this distance of the removed ones, below the
 # partitions, and the legalizer takes them from there.
 set placement_reach 20.0
@@ -1212,7 +1215,7 @@ proc clear_touched_wires {} {
 
 # Cells of the release, their nets and the clock nets are held, so that
 # repair changes the new cells and the nets they touch only.
-proc hold_old_design {} {
+proc hold_old_design {{signal_nets held}} {
   global block held_cells held_nets new_cells clock_cells
   set held_cells [dict create]
   set held_nets [dict create]
@@ -1239,7 +1242,7 @@ proc hold_old_design {} {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {![dict exists $free $net] || [$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" || (![dict exists $free $net] && $signal_nets eq "held")} {
       dict set held_nets [$net getName] [$net isDoNotTouch]
       $net setDoNotTouch 1
     }
@@ -1479,6 +1482,14 @@ global_route -start_incremental
 hold_old_design
 lock_old_cells
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+release_old_design
+
+# A release path can get faster where the old front end's loads left its
+# nets: the scan link from the register reset synchronizer into the engine
+# kept 0.8 ps of hold at FF in shift mode. Release paths below a small
+# margin get delay buffers on their own nets, with the release cells held.
+hold_old_design free
+repair_timing -hold -hold_margin $release_hold_margin -skip_cell_moves
 detailed_placement
 unlock_old_cells
 release_old_design
