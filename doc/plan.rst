@@ -540,7 +540,14 @@ each clock gate is tied to ``scan_en``. The top leaves 15 flops plain: the
 eight of the TAP's status synchronizer on ``tck`` and the first stages of
 the core and register reset synchronizers, of the BIST and register
 request synchronizers and of the register front end's three core
-synchronizers (``reports/scan_swap.txt`` of each level lists them). At the
+synchronizers (``reports/scan_swap.txt`` of each level lists them).
+In release 1.1 the top holds 4,832 scanned flops in chains of 1,367,
+1,155, 1,155 and 1,155, the 303 new ones at the end of the first chain,
+whose old front end flops they replace in the south strip, and 21 plain
+ones: the front end's core synchronizer keeps one bit, and the first
+stages of the queue's two pointer synchronizers (three bits each) and of
+the flush request and acknowledge are added. The partitions' chains stay
+the longest, so a load still takes 14 us. At the
 top every scan output, and the scan input of each of the top's own chains,
 passes an AND gate with ``scan_en``, so that the scan ports are static
 outside shift mode.

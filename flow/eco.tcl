@@ -1133,6 +1133,9 @@ proc splice_scan_chain {band} {
   set first [centre [lindex $ordered 0]]
   set last [centre [lindex $ordered end]]
 
+  # Only a link between two cells of the south strip is broken, so that
+  # the new links stay in the strip and no release link is stretched.
+  set strip_top [expr {[[$block getCoreArea] yMin] + [dbu $::south_strip]}]
   set best ""
   dict for {index flops} $chains {
     if {[llength $flops] + [llength $ordered] > $scan_chain_limit} {
@@ -1142,6 +1145,9 @@ proc splice_scan_chain {band} {
     for {set position 0} {$position < [llength $names] - 1} {incr position} {
       set before [centre [$block findInst [lindex $names $position]]]
       set after [centre [$block findInst [lindex $names $position+1]]]
+      if {[lindex $before 1] > $strip_top || [lindex $after 1] > $strip_top} {
+        continue
+      }
       set cost [expr {[distance $before $first] + [distance $last $after] - [distance $before $after]}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $index $position]
@@ -1238,8 +1244,17 @@ proc hold_old_design {{signal_nets held}} {
       }
     }
   }
+  # With free nets, only nets driven from the south strip may change, so
+  # that release paths elsewhere keep their cells and wires.
+  set strip_top [expr {[[$block getCoreArea] yMin] + [dbu $::south_strip]}]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$signal_nets eq "free" && ($driver eq "" || [lindex [centre [$driver getInst]] 1] > $strip_top)} {
+      dict set held_nets [$net getName] [$net isDoNotTouch]
+      $net setDoNotTouch 1
       continue
     }
     if {[$net getSigType] eq "CLOCK" || (![dict exists $free $net] && $signal_nets eq "held")} {
@@ -1487,7 +1502,8 @@ release_old_design
 # A release path can get faster where the old front end's loads left its
 # nets: the scan link from the register reset synchronizer into the engine
 # kept 0.8 ps of hold at FF in shift mode. Release paths below a small
-# margin get delay buffers on their own nets, with the release cells held.
+# margin get delay buffers on their nets in the south strip, with the
+# release cells held.
 hold_old_design free
 repair_timing -hold -hold_margin $release_hold_margin -skip_cell_moves
 detailed_placement
