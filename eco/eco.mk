@@ -56,3 +56,15 @@ eco-frozen-case: $(BUILD)/bfx_top_eco/final.odb
 	$(call eco_frozen,$(ECO_DIR)/cases/eco_cells.txt) --check $(ECO_FROZEN) > $(ECO_DIR)/cases/frozen.log 2>&1; \
 	  status=$$?; cat $(ECO_DIR)/cases/frozen.log; test $$status -eq 1
 	grep -q "FAIL .* differs" $(ECO_DIR)/cases/frozen.log
+
+# ---------------------------------------------------------------- picture
+
+# The ECO's part of the south strip, with the new front end, the drain and
+# the added buffers marked. Highlights are drawn only by the GUI build of
+# OpenROAD, which runs here without a display.
+ECO_PICTURE_AREA = 230 0 340 45
+
+$(BUILD)/bfx_top_eco/eco_area.png: $(BUILD)/bfx_top_eco/final.def flow/eco_picture.tcl
+	$(call layout_env,bfx_top) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash flow/eco_picture.tcl \
+	  > $(BUILD)/bfx_top_eco/logs/eco_picture.log 2>&1 || (tail -20 $(BUILD)/bfx_top_eco/logs/eco_picture.log; exit 1)
