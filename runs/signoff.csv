@@ -32,3 +32,21 @@ bfx_top,setup_slack_ns,0.026202
 bfx_top,synth_cells,18190
 bfx_top,timed_endpoints,33912
 bfx_top,wire_length_um,399595
+bfx_top_eco,bench_latency_cycles,23
+bfx_top_eco,bench_peak_from_ns,25136
+bfx_top_eco,bench_peak_to_ns,73083
+bfx_top_eco,bench_reload_cycles,8709
+bfx_top_eco,bench_symbol_cycles,6336
+bfx_top_eco,cell_area_um2,4550.94
+bfx_top_eco,core_area_um2,98495.8
+bfx_top_eco,die_area_um2,100000
+bfx_top_eco,excepted_endpoints,1118
+bfx_top_eco,exceptions,15
+bfx_top_eco,hold_slack_ns,0.01526
+bfx_top_eco,max_delays_ns,1
+bfx_top_eco,period_ns,1
+bfx_top_eco,power_mw,160.094
+bfx_top_eco,setup_slack_ns,0.026205
+bfx_top_eco,synth_cells,18999
+bfx_top_eco,timed_endpoints,35202
+bfx_top_eco,wire_length_um,412025
