@@ -48,6 +48,10 @@ $(IR_DIR)/bfx_top/power.tsv: $(IR_DIR)/bfx_top/power.stamp
 # The partition is fed at its supply pins, the top at its bumps alone.
 ir_bumps_bfx_top := $(BUILD)/bfx_top/reports/bumps.txt flow/bfx_top.cfg.tcl
 
+# final layouts; the ECO's top has the release's grid and bumps
+ir_def_bfx_carrier ?= $(BUILD)/bfx_carrier/final.def
+ir_def_bfx_top     ?= $(BUILD)/bfx_top/final.def
+
 # environment of one level's analysis: $(1) level, $(2) DEF, $(3) power, $(4) output
 ir_env = IR_LEVEL=$(1) IR_DEF=$(2) IR_BLOCK_LEFS="$(ir_blocks_$(1))" IR_POWER=$(3) IR_OUTPUT=$(4) IR_SCALE=$(IR_SCALE) \
          IR_SUPPLY=$(IR_SUPPLY_V) $(if $(ir_bumps_$(1)),IR_BUMPS=$(word 1,$(ir_bumps_$(1))) \
@@ -59,11 +63,11 @@ ir_analysis = mkdir -p $(4) && $(call ir_env,$(1),$(2),$(3),$(4)) \
               checks/ir_drop.tcl > /dev/null 2>&1 || (tail -20 $(4)/analysis.log; exit 1)
 
 $(IR_DIR)/%/analysis.stamp: FORCE | $(IR_DIR)/%/power.tsv
-	@$(STAMP) $@ $(BUILD)/$*/final.def $(IR_DIR)/$*/power.tsv checks/ir_drop.tcl $(ir_bumps_$*) \
+	@$(STAMP) $@ $(ir_def_$*) $(IR_DIR)/$*/power.tsv checks/ir_drop.tcl $(ir_bumps_$*) \
 	  $(ir_blocks_$*) --word "$(IR_SCALE) $(IR_SUPPLY_V)"
 
 $(IR_DIR)/%/VDD.csv $(IR_DIR)/%/VSS.csv $(IR_DIR)/%/layout.tsv &: $(IR_DIR)/%/analysis.stamp
-	$(call ir_analysis,$*,$(BUILD)/$*/final.def,$(IR_DIR)/$*/power.tsv,$(IR_DIR)/$*)
+	$(call ir_analysis,$*,$(ir_def_$*),$(IR_DIR)/$*/power.tsv,$(IR_DIR)/$*)
 
 # ---------------------------------------------------------------- verdict
 

@@ -35,7 +35,10 @@ timing_case_capture := test_mode=1 scan_en=0
 timing_libs_ss := $(LIB_FILES)
 timing_libs_ff := $(FAST_LIB_FILES)
 
-TIMING_LAYOUT  := $(BUILD)/bfx_top/final.v $(BUILD)/bfx_top/final.spef \
+# the top's layout that the checks read: the release's, or the ECO's
+TIMING_TOP     ?= $(BUILD)/bfx_top
+
+TIMING_LAYOUT  := $(TIMING_TOP)/final.v $(TIMING_TOP)/final.spef \
                   $(BUILD)/bfx_carrier/final.v $(BUILD)/bfx_carrier/final.spef
 TIMING_SCRIPTS := checks/flat_timing.tcl checks/clock_tree.tcl checks/clock_slew.tcl \
                   $(addprefix constraints/bfx_top.,$(addsuffix .sdc,$(TIMING_MODES)) common.tcl scan.tcl) \
@@ -47,7 +50,7 @@ TIMING_LIMITS  := $(INSERTION_LIMIT_PS) $(INSERTION_BUDGET_PS) $(SKEW_LIMIT_PS) 
 timing_env = TIMING_CORNER=$(1) TIMING_MODE=$(2) SDC_FILE=$(3) REPORT_DIR=$(4) \
              MODE_CASE="$(timing_case_$(2))" \
              CORNER_LIB_FILES="$(timing_libs_$(1))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
-             DESIGN=bfx_top TOP_NETLIST=$(BUILD)/bfx_top/final.v TOP_SPEF=$(BUILD)/bfx_top/final.spef \
+             DESIGN=bfx_top TOP_NETLIST=$(TIMING_TOP)/final.v TOP_SPEF=$(TIMING_TOP)/final.spef \
              BLOCK=bfx_carrier BLOCK_NETLIST=$(BUILD)/bfx_carrier/final.v \
              BLOCK_SPEF=$(BUILD)/bfx_carrier/final.spef \
              CLOCK_TREE_MODE=func TREE_CLOCK=clk TREE_BLOCK_PIN=clk \
@@ -99,12 +102,12 @@ $(TIMING_DIR)/clock_slew_%.pass: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/fl
 # ---------------------------------------------------------------- SLVT share
 
 $(TIMING_DIR)/vt_share.stamp: FORCE
-	@$(STAMP) $@ $(BUILD)/bfx_top/final.v $(BUILD)/bfx_carrier/final.v checks/vt_share.py \
+	@$(STAMP) $@ $(TIMING_TOP)/final.v $(BUILD)/bfx_carrier/final.v checks/vt_share.py \
 	  --word "$(SLVT_LIMIT_PCT)"
 
 $(TIMING_DIR)/vt_share.pass: $(TIMING_DIR)/vt_share.stamp
 	@rm -f $@
-	@$(PYTHON) checks/vt_share.py --top $(BUILD)/bfx_top/final.v --partition $(BUILD)/bfx_carrier/final.v \
+	@$(PYTHON) checks/vt_share.py --top $(TIMING_TOP)/final.v --partition $(BUILD)/bfx_carrier/final.v \
 	  --limit $(SLVT_LIMIT_PCT) --report $(TIMING_DIR)/vt_share.txt
 	@grep -h "^PASS" $(TIMING_DIR)/vt_share.txt > $@
 

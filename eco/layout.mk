@@ -2,7 +2,7 @@
 # layout.mk : ECO 1 synthesis and layout on the routed release top
 # ============================================================================
 
-.PHONY: eco-synth eco-units eco-layout eco-equivalence eco-timing eco-scan
+.PHONY: eco-synth eco-units eco-layout eco-equivalence
 
 # The ECO starts from the release's final top, which make top builds, and
 # from the patched copy of eco-sources. It writes only below ECO_BUILD.
@@ -24,10 +24,8 @@ eco_rtl_files   = $$(ls $(ECO_RTL_DIR)/bfx_pkg.sv; ls $(ECO_RTL_DIR)/*.sv | grep
 
 eco-synth: $(ECO_BUILD)/synth.v
 eco-units: $(ECO_UNIT_DIR)/units.tcl
-eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/eco_timing.txt
+eco-layout: $(ECO_BUILD)/final.gds
 eco-equivalence: $(ECO_BUILD)/equivalence.pass
-eco-timing: $(ECO_BUILD)/reports/eco_timing.txt
-eco-scan: $(ECO_BUILD)/gate/scan.pass
 
 $(ECO_BUILD)/%: PNR_THREADS = $(ECO_THREADS)
 $(ECO_BUILD)/%: SYNTH_THREADS = $(ECO_THREADS)
@@ -107,37 +105,6 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py $(call block_gds,bfx_
 	  --output $@ > $(ECO_BUILD)/logs/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/gds.log; exit 1)
 	grep "^gds:" $(ECO_BUILD)/logs/gds.log
 
-# ---------------------------------------------------------------- timing
-
-# Both levels flat, one session a corner and mode, by the project's own
-# timing check on the ECO's netlist and parasitics.
-ECO_TIMING_RUNS = ss_func ff_func ss_shift ff_shift
-
-$(ECO_BUILD)/timing/flat_%.stamp: FORCE | $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef
-	@$(STAMP) $@ $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(GATE_CARRIER) $(BUILD)/bfx_carrier/final.spef \
-	  $(TIMING_SCRIPTS) --word "$(PNR_VERSION)" --word "$(TIMING_LIMITS)" \
-	  --word "$(timing_libs_$(call timing_corner,$*)) $(MACRO_LIB_FILES)" \
-	  --word "$(timing_case_$(call timing_mode,$*))"
-
-$(ECO_BUILD)/timing/flat_%.txt: $(ECO_BUILD)/timing/flat_%.stamp
-	@mkdir -p $(ECO_BUILD)/timing/logs
-	@$(call timing_env,$(call timing_corner,$*),$(call timing_mode,$*),constraints/bfx_top.$(call timing_mode,$*).sdc,$(ECO_BUILD)/timing) \
-	  TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/final.spef \
-	  $(call pnr_run,checks/flat_timing.tcl,$(ECO_BUILD)/timing/logs/flat_$*.log) \
-	  > /dev/null 2>&1 || (tail -20 $(ECO_BUILD)/timing/logs/flat_$*.log; exit 1)
-
-$(ECO_BUILD)/reports/eco_timing.txt: $(foreach run,$(ECO_TIMING_RUNS),$(ECO_BUILD)/timing/flat_$(run).txt)
-	@for run in $(ECO_TIMING_RUNS); do \
-	  grep -hE "^(setup|hold) " $(ECO_BUILD)/timing/flat_$$run.txt | sed "s/^/$$run /"; \
-	done | awk 'BEGIN { printf "%-9s %-6s %9s %11s %8s\n", "run", "check", "wns_ps", "tns_ps", "failing" } \
-	  { printf "%-9s %-6s %9s %11s %8s\n", $$1, $$2, $$3, $$4, $$5 }' > $@.part
-	@cat $@.part
-	@for run in $(ECO_TIMING_RUNS); do \
-	  grep -h "^FAIL" $(ECO_BUILD)/timing/flat_$$run.txt; \
-	  tail -1 $(ECO_BUILD)/timing/flat_$$run.txt | grep -Eq "^[0-9]+ passed, 0 failed$$" || exit 1; \
-	done
-	@mv $@.part $@
-
 # ---------------------------------------------------------------- equivalence
 
 # The proof goes in two steps, both with scan held off: the patched RTL
@@ -178,29 +145,3 @@ $(ECO_BUILD)/equivalence.pass: $(ECO_BUILD)/equivalence.stamp $(ECO_BUILD)/equiv
 	  $(equiv_top_args) --work $(ECO_BUILD)/equivalence \
 	  > $(ECO_BUILD)/logs/equivalence.log 2>&1 || (tail -30 $(ECO_BUILD)/logs/equivalence.log; exit 1)
 	tail -1 $(ECO_BUILD)/logs/equivalence.log > $@
-
-# ---------------------------------------------------------------- scan shift
-
-# The release's netlist scan test, on the ECO netlist and its chain report.
-ECO_SCAN_RUN = $(ECO_BUILD)/final.v $(GATE_CARRIER) +scan_report=$(ECO_BUILD)/reports/scan_chains.txt \
-               +partition_report=$(GATE_CARRIER_CHAINS)
-
-# The cell models are built here too, so that nothing is written outside
-# ECO_BUILD.
-$(ECO_BUILD)/gate/%: GATE_FLAVOURS = $(ECO_BUILD)/gate/cell_flavours.v
-
-$(ECO_BUILD)/gate/cells.stamp: FORCE
-	@$(STAMP) $@ tb/gate/cell_flavours.py $(GATE_KIT_CELLS)
-
-$(ECO_BUILD)/gate/cell_flavours.v: $(ECO_BUILD)/gate/cells.stamp
-	$(PYTHON) tb/gate/cell_flavours.py --models $(GATE_KIT_CELLS) --output $@
-
-$(ECO_BUILD)/gate/scan.stamp: FORCE | $(ECO_BUILD)/gate/cell_flavours.v $(ECO_BUILD)/final.v
-	@$(call gate_stamp,tb/gate/scan_top.f,$(ECO_BUILD)/final.v $(GATE_CARRIER) \
-	  $(ECO_BUILD)/reports/scan_chains.txt $(GATE_CARRIER_CHAINS))
-
-$(ECO_BUILD)/gate/scan.pass: $(ECO_BUILD)/gate/scan.stamp
-	rm -f $@
-	@mkdir -p $(ECO_BUILD)/gate
-	@$(call gate_run,bfx_gate_scan_top_tb,tb/gate/scan_top.f,$(ECO_SCAN_RUN),$(basename $@).log); \
-	$(call gate_pass,$(basename $@).log)

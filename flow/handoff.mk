@@ -15,6 +15,17 @@ HANDOFF_MODES    := func shift mbist
 HANDOFF_RAILS    := VDD VSS
 HANDOFF_VIEW_SDC := constraints/bfx_top.views.sdc
 
+# The top's layout folder, and the script that wrote its netlist and
+# parasitics, can be set to those of an ECO. The partition's stay.
+HANDOFF_TOP       ?= $(BUILD)/bfx_top
+HANDOFF_TOP_FINAL ?= flow/final.tcl
+
+handoff_build = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
+handoff_final = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP_FINAL),flow/final.tcl)
+
+# environment of a layout session on level $(1)'s layout
+handoff_env = $(call layout_env,$(1)) BUILD_DIR=$(call handoff_build,$(1))
+
 handoff_libs_ss := $(LIB_FILES)
 handoff_libs_ff := $(FAST_LIB_FILES)
 handoff_libs_tt := $(TYPICAL_LIB_FILES)
@@ -43,10 +54,12 @@ $(1): $(HANDOFF_WORK)/stamps/$(notdir $(1)).stamp
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(BUILD)/$(level)/final.gds,\
-    $(call handoff_if_missing,$(BUILD)/$(level)/final.gds)))\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).v,$(BUILD)/$(level)/final.v,$(BUILD)/$(level)/final.odb))\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).spef,$(BUILD)/$(level)/final.spef,$(BUILD)/$(level)/final.odb)))
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).gds,$(call handoff_build,$(level))/final.gds,\
+    $(call handoff_if_missing,$(call handoff_build,$(level))/final.gds)))\
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).v,$(call handoff_build,$(level))/final.v,\
+    $(call handoff_build,$(level))/final.odb))\
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level).spef,$(call handoff_build,$(level))/final.spef,\
+    $(call handoff_build,$(level))/final.odb)))
 
 # The partition's abstract and timing views are those that the top was laid
 # out on. One rule writes them all, and only its abstract is named as a
@@ -59,13 +72,13 @@ $(foreach file,bfx_carrier.lef $(foreach corner,$(HANDOFF_CORNERS),bfx_carrier_$
 
 # ---------------------------------------------------------------- top abstract
 
-$(HANDOFF_WORK)/stamps/bfx_top_lef.stamp: FORCE | $(BUILD)/bfx_top/final.odb $(call block_lefs,bfx_top)
-	@$(STAMP) $@ $(BUILD)/bfx_top/final.odb flow/handoff.tcl flow/session.tcl flow/bfx_top.cfg.tcl \
+$(HANDOFF_WORK)/stamps/bfx_top_lef.stamp: FORCE | $(HANDOFF_TOP)/final.odb $(call block_lefs,bfx_top)
+	@$(STAMP) $@ $(HANDOFF_TOP)/final.odb flow/handoff.tcl flow/session.tcl flow/bfx_top.cfg.tcl \
 	  $(call block_lefs,bfx_top) --word "$(PNR_VERSION)"
 
 $(HANDOFF_DIR)/bfx_top/bfx_top.lef: $(HANDOFF_WORK)/stamps/bfx_top_lef.stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$(call layout_env,bfx_top) HANDOFF_VIEW=lef HANDOFF_DIR=$(dir $@) \
+	$(call handoff_env,bfx_top) HANDOFF_VIEW=lef HANDOFF_DIR=$(dir $@) \
 	  $(call handoff_session,flow/handoff.tcl,$(HANDOFF_WORK)/logs/bfx_top_lef.log)
 
 # ---------------------------------------------------------------- top timing views
@@ -74,14 +87,14 @@ $(HANDOFF_DIR)/bfx_top/bfx_top.lef: $(HANDOFF_WORK)/stamps/bfx_top_lef.stamp
 # the partition's view of that corner only. The SRAMs have a typical view,
 # which stands in at every corner.
 define handoff_top_view
-$(HANDOFF_WORK)/stamps/bfx_top_$(1).stamp: FORCE | $(BUILD)/bfx_top/final.odb $(handoff_carrier_views)/bfx_carrier.lef
-	@$$(STAMP) $$@ $(BUILD)/bfx_top/final.odb $(BUILD)/bfx_top/final.spef flow/top_views.tcl flow/session.tcl \
+$(HANDOFF_WORK)/stamps/bfx_top_$(1).stamp: FORCE | $(HANDOFF_TOP)/final.odb $(handoff_carrier_views)/bfx_carrier.lef
+	@$$(STAMP) $$@ $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef flow/top_views.tcl flow/session.tcl \
 	  flow/bfx_top.cfg.tcl $(HANDOFF_VIEW_SDC) $(handoff_carrier_views)/bfx_carrier.lef $(handoff_carrier_views)/bfx_carrier_$(1).lib \
 	  --word "$$(PNR_VERSION)" --word "$(handoff_libs_$(1)) $(MACRO_LIB_FILES)"
 
 $(HANDOFF_DIR)/bfx_top/bfx_top_$(1).lib: $(HANDOFF_WORK)/stamps/bfx_top_$(1).stamp
 	@mkdir -p $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/reports
-	$$(call layout_env,bfx_top) LIB_FILES="$(handoff_libs_$(1))" \
+	$$(call handoff_env,bfx_top) LIB_FILES="$(handoff_libs_$(1))" \
 	  BLOCK_LIB_FILES=$(handoff_carrier_views)/bfx_carrier_$(1).lib VIEW_CORNER=$(1) VIEW_SDC=$(HANDOFF_VIEW_SDC) \
 	  VIEW_DIR=$$(dir $$@) VIEW_REPORT=$(HANDOFF_WORK)/reports/bfx_top_$(1)_latency.txt \
 	  $$(call handoff_session,flow/top_views.tcl,$(HANDOFF_WORK)/logs/bfx_top_$(1).log)
@@ -94,24 +107,24 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 # The netlist without physical-only cells, and each mode's constraints
 # written out whole, at both levels.
 define handoff_level_views
-$(HANDOFF_WORK)/stamps/$(1)_logical.stamp: FORCE | $(BUILD)/$(1)/final.odb $(call block_lefs,$(1))
-	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb flow/handoff.tcl flow/session.tcl flow/$(1).cfg.tcl \
+$(HANDOFF_WORK)/stamps/$(1)_logical.stamp: FORCE | $(call handoff_build,$(1))/final.odb $(call block_lefs,$(1))
+	@$$(STAMP) $$@ $(call handoff_build,$(1))/final.odb flow/handoff.tcl flow/session.tcl flow/$(1).cfg.tcl \
 	  $(call block_lefs,$(1)) --word "$$(PNR_VERSION)"
 
 $(HANDOFF_DIR)/$(1)/$(1)_logical.v: $(HANDOFF_WORK)/stamps/$(1)_logical.stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$$(call layout_env,$(1)) HANDOFF_VIEW=netlist HANDOFF_DIR=$$(dir $$@) \
+	$$(call handoff_env,$(1)) HANDOFF_VIEW=netlist HANDOFF_DIR=$$(dir $$@) \
 	  $$(call handoff_session,flow/handoff.tcl,$(HANDOFF_WORK)/logs/$(1)_logical.log)
 
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_WORK)/stamps/$(1)_$(mode).stamp: FORCE | $(BUILD)/$(1)/final.odb $(call block_lefs,$(1))
-	@$$(STAMP) $$@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef flow/handoff.tcl flow/session.tcl \
+$(HANDOFF_WORK)/stamps/$(1)_$(mode).stamp: FORCE | $(call handoff_build,$(1))/final.odb $(call block_lefs,$(1))
+	@$$(STAMP) $$@ $(call handoff_build,$(1))/final.odb $(call handoff_build,$(1))/final.spef flow/handoff.tcl flow/session.tcl \
 	  flow/$(1).cfg.tcl $(call block_lefs,$(1)) $(call block_libs,$(1)) $(wildcard constraints/$(1).*.sdc constraints/$(1).*.tcl) \
 	  $(SIGNOFF_HOME)/sdc.tcl --word "$$(PNR_VERSION)" --word "$(LIB_FILES) $(MACRO_LIB_FILES)"
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc: $(HANDOFF_WORK)/stamps/$(1)_$(mode).stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$$(call layout_env,$(1)) HANDOFF_VIEW=sdc HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(1).$(mode).sdc \
+	$$(call handoff_env,$(1)) HANDOFF_VIEW=sdc HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(1).$(mode).sdc \
 	  HANDOFF_DIR=$$(dir $$@) $$(call handoff_session,flow/handoff.tcl,$(HANDOFF_WORK)/logs/$(1)_$(mode).log)
 	@! grep -n "^ *source " $$@ || { echo "$$@ still sources a file"; exit 1; }
 )
@@ -165,17 +178,17 @@ HANDOFF_COMPARE_CORNERS := ss ff
 HANDOFF_TOLERANCE_PS    := 10
 HANDOFF_COMPARE         := $(HANDOFF_WORK)/compare
 
-handoff_compare_layout := $(BUILD)/bfx_top/final.v $(BUILD)/bfx_top/final.spef \
+handoff_compare_layout := $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef \
                   $(BUILD)/bfx_carrier/final.v $(BUILD)/bfx_carrier/final.spef
 
 # environment of a comparison session: $(1) side, $(2) corner, $(3) output folder
 handoff_compare_env = COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_DIR=$(3) COMPARE_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
               CORNER_LIB_FILES="$(handoff_libs_$(2))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
-              VIEW_SDC=$(HANDOFF_VIEW_SDC) DESIGN=bfx_top TOP_NETLIST=$(BUILD)/bfx_top/final.v \
-              TOP_SPEF=$(BUILD)/bfx_top/final.spef BLOCK=bfx_carrier BLOCK_NETLIST=$(BUILD)/bfx_carrier/final.v \
+              VIEW_SDC=$(HANDOFF_VIEW_SDC) DESIGN=bfx_top TOP_NETLIST=$(HANDOFF_TOP)/final.v \
+              TOP_SPEF=$(HANDOFF_TOP)/final.spef BLOCK=bfx_carrier BLOCK_NETLIST=$(BUILD)/bfx_carrier/final.v \
               BLOCK_SPEF=$(BUILD)/bfx_carrier/final.spef
 
-$(HANDOFF_COMPARE)/flat_%.stamp: FORCE | $(BUILD)/bfx_top/final.odb $(BUILD)/bfx_carrier/final.odb
+$(HANDOFF_COMPARE)/flat_%.stamp: FORCE | $(HANDOFF_TOP)/final.odb $(BUILD)/bfx_carrier/final.odb
 	@$(STAMP) $@ $(handoff_compare_layout) checks/view_compare.tcl $(HANDOFF_VIEW_SDC) --word "$(PNR_VERSION)" \
 	  --word "$(handoff_libs_$*) $(MACRO_LIB_FILES)"
 
@@ -222,10 +235,10 @@ handoff-compare-case: $(HANDOFF_COMPARE)/figures_flat_ff.tsv $(HANDOFF_DIR)/bfx_
 
 # path | generator | note, one line a file, relative to $(HANDOFF_DIR)
 define handoff_common_list
-$(1)/$(1).gds | $(BUILD)/$(1)/final.gds of flow/gds.py, copied | the SRAM macros are empty black boxes, because the kit has no layout for them
-$(1)/$(1).v | $(BUILD)/$(1)/final.v of flow/final.tcl, copied | with the physical-only cells (fill, decap, tap)
+$(1)/$(1).gds | $(call handoff_build,$(1))/final.gds of flow/gds.py, copied | the SRAM macros are empty black boxes, because the kit has no layout for them
+$(1)/$(1).v | $(call handoff_build,$(1))/final.v of $(call handoff_final,$(1)), copied | with the physical-only cells (fill, decap, tap)
 $(1)/$(1)_logical.v | flow/handoff.tcl (netlist) | without the physical-only cells, tie cells kept
-$(1)/$(1).spef | $(BUILD)/$(1)/final.spef of flow/final.tcl, copied | the only extracted corner, because the kit has one rule set (rcx_patterns.rules)
+$(1)/$(1).spef | $(call handoff_build,$(1))/final.spef of $(call handoff_final,$(1)), copied | the only extracted corner, because the kit has one rule set (rcx_patterns.rules)
 $(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc | flow/handoff.tcl (sdc) from constraints/$(1).$(mode).sdc | self-contained, with port budgets against the register nearest the mean clock arrival at SS
 )$(foreach rail,$(HANDOFF_RAILS),$(1)/ir/$(1)_$(rail).png | checks/ir_report.py verdict (checks/ir.mk), copied | static drop at 1.25 times peak power
 $(1)/ir/$(1)_$(rail)_drop.tsv | checks/ir_report.py points | static drop at 1.25 times peak power at each rail node
