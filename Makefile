@@ -337,20 +337,24 @@ $(BUILD)/bfx_top/reports/bumps.txt $(BUILD)/bfx_top/reports/bump_fingers.txt: $(
 
 # ---------------------------------------------------------------- sign-off
 
-# Both levels from RTL to GDS and their views, the sign-off command at each
-# level, partition first, and the project's own checks of the final
-# layouts. Every step runs even when an earlier one failed. Only SIGNOFF
-# PASS at both levels and every own check passing let the target pass.
-SIGNOFF_STEPS := layout level-bfx_carrier level-bfx_top own own-cases
+# Both levels of release 1.0 from RTL to GDS and their views, the sign-off
+# command at each level, partition first, and the project's own checks of
+# the final layouts; then ECO 1 on the release's top, its sign-off and the
+# own checks of its layout. Every step runs even when an earlier one
+# failed, and each prints its time. Only SIGNOFF PASS at every level and
+# every own check passing let the target pass.
+SIGNOFF_STEPS := layout level-bfx_carrier level-bfx_top own own-cases \
+                 eco level-bfx_top_eco eco-own eco-own-cases
 
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== signoff-$$step"; \
+	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory signoff-$$step; then \
-	    passed=$$((passed + 1)); echo "PASS signoff-$$step"; \
+	    passed=$$((passed + 1)); echo "PASS signoff-$$step, $$((SECONDS - start)) s"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL signoff-$$step"; \
+	    failed=$$((failed + 1)); echo "FAIL signoff-$$step, $$((SECONDS - start)) s"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -369,6 +373,16 @@ signoff-own: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equivalence.pass \
 
 signoff-own-cases: check-floorplan-case check-gates-case bump-sources-case gate-cases \
                    own-timing-cases own-ir-cases
+
+# ECO 1 on the release's routed top, with its picture and frozen table
+signoff-eco: eco-layout $(BUILD)/bfx_top_eco/eco_area.png $(BUILD)/bfx_top_eco/frozen.pass
+
+# the sign-off of the ECO reads the patched sources
+signoff-level-bfx_top_eco: eco-sources
+
+signoff-eco-own: own-eco eco-equivalence
+
+signoff-eco-own-cases: own-eco-cases eco-frozen-case
 
 # ---------------------------------------------------------------- continuous integration
 
