@@ -13,9 +13,14 @@ vinita-bfx integration notes
 vinita-bfx is delivered as one hard block, ``bfx_top``, of 400 by 250 um,
 which contains four placed copies of the partition ``bfx_carrier``. It sits
 between fronthaul decompression on its west edge and the per-subarray IFFTs
-on its east edge. ``make handoff`` builds the views below from a clean
-checkout into ``build/handoff/``, one folder per level, with a manifest
-that gives every file's generator, the commit and a SHA-256 checksum.
+on its east edge. Release 1.1 is release 1.0 with ECO 1, which changes only
+the register front end in the south strip: the outline, ports, pins,
+partitions, macros, grid and clock trunk are release 1.0's. ``make
+handoff-eco`` builds the views of release 1.1 from a clean checkout into
+``build/handoff_eco/``, and ``make handoff`` those of release 1.0 into
+``build/handoff/``, one folder per level, each with a manifest that gives
+every file's generator, the commit and a SHA-256 checksum. The top's files
+of release 1.1 keep the name ``bfx_top``.
 
 ==============================  ================================================  =====================
 File                            Content                                           Per
@@ -91,7 +96,11 @@ trst_n      10 ns                   acts with ``tck`` stopped
 ``rst_n`` and ``reg_rst_n`` are synchronized inside the block, so their
 clocks must run for the reset to take effect. The effect of each reset
 alone is given in the interface specification, section 4.3. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. In release 1.1
+the register queue is kept by each reset alone and emptied only when
+``reg_rst_n`` acts while the core is down, so at power-up both resets are
+applied together; from any other state the queue is defined only by both
+resets together.
 
 4. Power
 ========
@@ -139,15 +148,21 @@ The register port is a four-phase request/acknowledge interface on
 ``reg_clk``. The request, write flag, address and write data are held from
 the rise of ``reg_req`` until ``reg_ack`` is seen high. ``reg_ack`` falls
 after ``reg_req`` falls, and the next request may rise once ``reg_ack`` is
-seen low. An access takes about 12 ``reg_clk`` cycles and completes in the
-core domain. Ports, budgets and the register map are given in the interface
+seen low. Ports, budgets and the register map are given in the interface
 specification, sections 2.5 and 3.
 
-Writing the 272 weight fields of each of the eight lanes takes about
-131 us, more than one slot of 125 us, so the weights of all four carriers
-cannot be replaced in every slot. Within one slot, about seven lanes can be
-reloaded, or all four partitions at once through the broadcast window when
-they share their weights.
+In release 1.1 writes are posted: a write is acknowledged within 2
+``reg_clk`` cycles while the queue of four accesses has room, and a read is
+answered once every earlier write has been carried out. A master that
+raises its next request in the cycle after it sees ``reg_ack`` low writes
+the 2,176 weight fields of the eight lanes in 8,709 cycles (43.5 us, run
+11), so every carrier can take new weights in every slot. A posted write is
+ordered against the TAP and ingress only by a later read: software reads
+``STATUS`` after disabling the carriers and before a BIST start, and reads
+a ``DELAY`` register back before the symbol that must use it. The resets
+and the queue are described in the interface specification, section 4.3.
+In release 1.0 every access is answered only after the core has carried it
+out, and the same reload takes 23,940 cycles (120 us).
 
 5.2 Ingress and egress
 ----------------------
@@ -233,9 +248,12 @@ The limitations below are known at hand-off.
 - The sign-off solver draws each partition's current at the middle of its
   supply straps, and the top's grid is dense there for it (design
   specification, section 7).
-- On the worst path from a partition's output FIFO to the top's egress
-  registers, the top uses 565 ps of its 500 ps share at SS and meets
-  timing because the partition uses 316 ps of its share (run 09).
+- The output FIFO outputs of the partition are budgeted 400 ps inside the
+  partition and 600 ps in the top in release 1.1, because the path to the
+  east egress strip crosses the channel (design specification, section
+  11.5). At SS the partition uses 316 ps and the top 565 ps, so the top
+  keeps 5 ps of its share after its 30 ps of uncertainty. The ready inputs
+  keep the equal split. A replacement partition must meet these shares.
 - Scan capture is timed by the project's own flat check of both levels, not
   by the sign-off command, and only at the shift period, so no pattern can
   capture at speed.

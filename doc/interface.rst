@@ -385,9 +385,9 @@ that writes a delay for a given symbol reads the written ``DELAY`` register
 back before that symbol's start.
 
 In release 1.0 every access, write or read, is acknowledged only after the
-core has carried it out, about 12 ``reg_clk`` cycles later, so a write is
-ordered against the TAP and ingress at its acknowledge, and a full weight
-reload takes about 26,000 cycles (131 us).
+core has carried it out, about 7 ``reg_clk`` cycles after its request, so a
+write is ordered against the TAP and ingress at its acknowledge, and a full
+weight reload takes 23,940 cycles (120 us) with the same master.
 
 2.6 Test access port and scan
 -----------------------------

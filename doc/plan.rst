@@ -181,9 +181,11 @@ group boundary, and the first two groups of the next symbol during the last
 tone. A symbol reads the whole bank once, 68 reads in 6,336 cycles, in
 bursts of at most four words, so a word write waits at most four cycles.
 
-A register access takes about 12 ``reg_clk`` cycles (60 ns), so one lane's
-272 fields are loaded in about 16 us. Loading all eight lanes takes about
-131 us, slightly more than one slot of 14 symbols (125 us).
+In release 1.0 a register write takes 11 ``reg_clk`` cycles (55 ns) with a
+master that answers in the next cycle, so one lane's 272 fields are loaded
+in about 15 us, and all eight lanes in 120 us (23,940 cycles, measured by
+the release 1.1 testbench), which leaves no room in a slot of 14 symbols
+(125 us). Release 1.1 posts writes and takes 43.5 us (section 11).
 
 4. Clocks, resets and modes
 ===========================
@@ -657,8 +659,8 @@ clean rebuild passes at both levels, each miss is listed in
 
 Release 1.0 carries every register access through a four-phase handshake
 between the two domains and answers it only after the core has carried it
-out, so an access costs about 12 ``reg_clk`` cycles and a reload of every
-weight (2,176 fields) about 131 us, more than one 125 us slot. Release 1.1
+out, so a write costs 11 ``reg_clk`` cycles and a reload of every weight
+(2,176 fields) 120 us, which leaves no room in a 125 us slot. Release 1.1
 posts writes into a queue, so that a weight reload fits in half a slot. The
 partitions, the ports, the floorplan, the grid and the clock trunk are those
 of release 1.0, and the change is made as an ECO on its routed database.
