@@ -16,7 +16,9 @@ DEF, netlist and SPEF of both levels equal those of run 09). The layout
 stage of commit 4de5915 took 48 s in its session and about two minutes
 with the synthesis of the two units. The ECO's sign-off then ran on it
 (SIGNOFF PASS, 30 checks, antenna, rebuilt and faults not applicable) and
-wrote its record, and the project's own checks of the ECO layout passed.
+wrote its record, ``signoff run --release`` then passed 31 checks on the
+same layout with the record, and the project's own checks of the ECO
+layout passed.
 
 .. image:: 11_eco_area.png
    :width: 700
