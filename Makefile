@@ -374,11 +374,12 @@ signoff-own: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equivalence.pass \
 signoff-own-cases: check-floorplan-case check-gates-case bump-sources-case gate-cases \
                    own-timing-cases own-ir-cases
 
-# ECO 1 on the release's routed top, with its picture and frozen table
-signoff-eco: eco-layout $(BUILD)/bfx_top_eco/eco_area.png $(BUILD)/bfx_top_eco/frozen.pass
+# ECO 1 on the release's routed top, with its picture and frozen table, and
+# the synthesis of the patched RTL that its sign-off proves it against
+signoff-eco: eco-layout eco-synth $(BUILD)/bfx_top_eco/eco_area.png $(BUILD)/bfx_top_eco/frozen.pass
 
-# the sign-off of the ECO reads the patched sources
-signoff-level-bfx_top_eco: eco-sources
+# the sign-off of the ECO reads the patched sources and their synthesis
+signoff-level-bfx_top_eco: eco-sources eco-synth
 
 signoff-eco-own: own-eco eco-equivalence
 
