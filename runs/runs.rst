@@ -28,17 +28,21 @@ Run  Level        Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overflow 
 09   bfx_top      3f99d86   sign-off    +26.2       0           +15.3  0         0    100,000 die
 10   bfx_carrier  dafd9f2   sign-off    +17.7       0           +12.4  0         0    13,368 die
 11   bfx_top_eco  4de5915   sign-off    +26.2       0           +15.3  0         0    100,000 die
+12   bfx_carrier  715616e   sign-off    +17.7       0           +12.4  0         0    13,368 die
+12   bfx_top      715616e   sign-off    +26.2       0           +15.3  0         0    100,000 die
+12   bfx_top_eco  715616e   sign-off    +26.2       0           +15.3  0         0    100,000 die
 ===  ===========  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_top_input_registers.rst``, ``04_partition_signoff.rst``,
 ``05_top_signoff.rst``, ``06_partition_signoff.rst``,
 ``07_top_signoff.rst``, ``08_top_grid.rst``, ``09_signoff.rst``,
-``10_egress_budget.rst`` and ``11_eco.rst``. Runs 04
+``10_egress_budget.rst``, ``11_eco.rst`` and ``12_release_1_1.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
 the grid variants that led to run 09. Run 09 is one clean ``make
 signoff`` of both levels. Run 10 signed off the partition's unchanged
 layout under the output FIFO budget of release 1.1, and run 11 is ECO 1
-on the top of release 1.0.
+on the top of release 1.0. Run 12 is one clean ``make signoff`` of release
+1.1, which rebuilt the layouts of runs 09 and 11 to the byte.
