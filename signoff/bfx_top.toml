@@ -1,6 +1,7 @@
 # vinita-bfx top level: sign-off configuration
 
-include = ["signoff/bfx_top.limits.toml", "signoff/bfx_top.common.toml"]
+include = ["signoff/bfx_top.limits.toml", "signoff/bfx_top.common.toml", "signoff/bfx_top.modes.toml",
+           "signoff/bfx_top.bumps.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------- files
