@@ -89,8 +89,12 @@ block_gds   = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
 # at the fast corner too
 block_fast_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_$(if $(filter views,$(BLOCK_VIEWS)),ff,ss).lib)
 
+# A level is laid out from the design of its own name, unless it names
+# another (the compact top is bfx_top on another outline).
+level_design = $(or $($(1)_DESIGN),$(1))
+
 # environment of a layout stage of level $(1)
-layout_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl \
+layout_env  = DESIGN=$(call level_design,$(1)) BUILD_DIR=$(BUILD)/$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl \
               FINISH_CONFIG=flow/$(1).finish.cfg.tcl FAST_LIB_FILES="$(FAST_LIB_FILES)" \
               BLOCK_FAST_LIB_FILES="$(call block_fast_libs,$(1))" \
               SDC_FILE=$($(1)_SDC) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
@@ -160,7 +164,7 @@ STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 define layout_stage
 $(BUILD)/%/$(1).stamp: FORCE | $(BUILD)/%/$$($(1)_INPUT) $$$$(call block_lefs,$$$$*)
 	@$$(STAMP) $$@ $(BUILD)/$$*/$$($(1)_INPUT) flow/$(1).tcl flow/session.tcl \
-	  flow/$$*.cfg.tcl $$($$*_SDC) $$(call block_lefs,$$*) $$(call block_libs,$$*) \
+	  flow/$$*.cfg.tcl $$($$*_SETTINGS) $$($$*_SDC) $$(call block_lefs,$$*) $$(call block_libs,$$*) \
 	  $$(subst LEVEL,$$*,$$($(1)_EXTRA)) $$(if $$($(1)_EXTRA),$$(call block_fast_libs,$$*)) \
 	  --word "$$(PNR_VERSION)" --word "$$(LAYOUT_DONT_USE)" $$(if $$($(1)_EXTRA),--word "$$(FAST_LIB_FILES)")
 
@@ -231,7 +235,7 @@ $(BUILD)/%/views/bfx_carrier.lef $(BUILD)/%/views/bfx_carrier_ss.lib $(BUILD)/%/
 GDS_BLACK_BOXES := fakeram_256x128 fakeram7_256x32
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/gds.py $$(call block_gds,$$*)
-	$(PYTHON_EXE) flow/gds.py --def $< --top $* --tech $(KLAYOUT_TECH) \
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(call level_design,$*) --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$*) \
 	  --gds $(CELL_GDS) $(call block_gds,$*) --black-box $(GDS_BLACK_BOXES) \
 	  --output $@ > $(BUILD)/$*/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gds.log; exit 1)
@@ -246,7 +250,7 @@ $(BUILD)/%/equivalence.stamp: FORCE | $(BUILD)/%/place.v $(BUILD)/%/reference.v
 
 $(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
 	rm -f $@
-	$(equiv_run) --design $* --reference $(BUILD)/$*/reference.v --netlist $(BUILD)/$*/place.v \
+	$(equiv_run) --design $(call level_design,$*) --reference $(BUILD)/$*/reference.v --netlist $(BUILD)/$*/place.v \
 	  --stages $(BUILD)/$*/synth_stages --remove-ports "$($*_SCAN_OUT)" --constant scan_en=0 \
 	  $(foreach clock,$($*_CLOCKS),--clock $(clock)) --libs "$(LIB_FILES) $(MACRO_LIB_FILES)" \
 	  --work $(BUILD)/$*/equivalence > $(BUILD)/$*/logs/equivalence.log 2>&1 \
@@ -254,7 +258,7 @@ $(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
 	tail -1 $(BUILD)/$*/logs/equivalence.log > $@
 
 # floorplan and scan targets of the placed design
-check_env = DESIGN=$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl BLOCK_LEFS="$(call block_lefs,$(1))"
+check_env = DESIGN=$(call level_design,$(1)) LEVEL=$(1) LEVEL_CONFIG=flow/$(1).cfg.tcl BLOCK_LEFS="$(call block_lefs,$(1))"
 
 $(BUILD)/%/check_floorplan.stamp: FORCE | $(BUILD)/%/place.def $(BUILD)/%/floorplan.odb
 	@$(STAMP) $@ $(BUILD)/$*/place.def $(BUILD)/$*/floorplan.def flow/check_floorplan.tcl \
@@ -315,15 +319,17 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/layout.mk
 include eco/checks.mk
+include flow/bfx_top_compact.mk
+include checks/bfx_top_compact.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
 bump_setting   = $(shell sed -n 's/^set $(1)  *//p' flow/bfx_top.cfg.tcl)
 bump_sources   = $(PYTHON) flow/bump_sources.py $(1) --pad $(call bump_setting,bump_pad) \
                    --points $(call bump_setting,bump_feed_points) \
-                   --size $(call bump_setting,bump_feed_size) --check signoff/bfx_top.common.toml
+                   --size $(call bump_setting,bump_feed_size) --check $(or $(2),signoff/bfx_top.bumps.toml)
 
-$(BUILD)/bfx_top/bump_sources.pass: $(BUILD)/bfx_top/reports/bump_fingers.txt signoff/bfx_top.common.toml \
+$(BUILD)/bfx_top/bump_sources.pass: $(BUILD)/bfx_top/reports/bump_fingers.txt signoff/bfx_top.bumps.toml \
                                     flow/bump_sources.py flow/bfx_top.cfg.tcl
 	$(call bump_sources,$<) | tee $@
 
@@ -340,11 +346,13 @@ $(BUILD)/bfx_top/reports/bumps.txt $(BUILD)/bfx_top/reports/bump_fingers.txt: $(
 # Both levels of release 1.0 from RTL to GDS and their views, the sign-off
 # command at each level, partition first, and the project's own checks of
 # the final layouts; then ECO 1 on the release's top, its sign-off and the
-# own checks of its layout. Every step runs even when an earlier one
-# failed, and each prints its time. Only SIGNOFF PASS at every level and
-# every own check passing let the target pass.
+# own checks of its layout; then the compact top of release 2.0 on the same
+# partition, likewise. Every step runs even when an earlier one failed, and
+# each prints its time. Only SIGNOFF PASS at every level and every own
+# check passing let the target pass.
 SIGNOFF_STEPS := layout level-bfx_carrier level-bfx_top own own-cases \
-                 eco level-bfx_top_eco eco-own eco-own-cases
+                 eco level-bfx_top_eco eco-own eco-own-cases \
+                 compact level-bfx_top_compact compact-own compact-own-cases
 
 signoff:
 	@passed=0; failed=0; \
@@ -385,11 +393,19 @@ signoff-eco-own: own-eco eco-equivalence
 
 signoff-eco-own-cases: own-eco-cases eco-frozen-case
 
+# the compact top from the patched RTL to GDS, with its pictures and its
+# placement review
+signoff-compact: compact $(COMPACT_BUILD)/route.png compact-place-review
+
+signoff-compact-own: own-compact
+
+signoff-compact-own-cases: own-compact-cases check-floorplan-compact-case
+
 # ---------------------------------------------------------------- continuous integration
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them, so that a partial failure still shows what else passed.
-CI_STEPS := model lock function-carrier function-top function-top_eco flow
+CI_STEPS := model lock function-carrier function-top function-top_eco flow compact
 
 ci:
 	@passed=0; failed=0; \
@@ -426,5 +442,10 @@ ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
 	$(SIGNOFF) run signoff/bfx_top.toml --early $(BUILD)/bfx_top/synth.v \
 	  --out $(BUILD)/signoff/ci_top_early
 
+# the compact top's sign-off constraints on its synthesized netlist
+ci-compact: eco-sources $(COMPACT_BUILD)/synth.v
+	$(SIGNOFF) run signoff/bfx_top_compact.toml --early $(COMPACT_BUILD)/synth.v \
+	  --out $(BUILD)/signoff/ci_compact_early
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bfx_top_compact)

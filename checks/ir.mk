@@ -92,6 +92,9 @@ own-ir: $(IR_DIR)/ir.pass
 # lost, on its bumps. A crash does not count as a refusal.
 IR_CASES := $(IR_DIR)/cases
 
+# the top whose east bumps are lost: the release's, or another level's
+IR_CASE_TOP ?= $(BUILD)/bfx_top/final.odb
+
 own-ir-cases: PNR_THREADS = $(IR_THREADS)
 own-ir-cases: $(IR_DIR)/bfx_carrier/power.tsv $(IR_DIR)/bfx_top/power.tsv $(IR_DIR)/bfx_carrier/VDD.csv
 	mkdir -p $(IR_CASES)/strap $(IR_CASES)/bumps
@@ -104,7 +107,7 @@ own-ir-cases: $(IR_DIR)/bfx_carrier/power.tsv $(IR_DIR)/bfx_top/power.tsv $(IR_D
 	  status=$$?; grep -E "^(PASS|FAIL)" $(IR_CASES)/strap/report.txt; test $$status -eq 1
 	grep -q "^FAIL drop/bfx_carrier/VDD " $(IR_CASES)/strap/report.txt || { echo "not refused: strap"; exit 1; }
 	grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(IR_CASES)/strap/report.txt
-	CASE_INPUT=$(BUILD)/bfx_top/final.odb CASE_OUTPUT=$(IR_CASES)/bumps/final.def \
+	CASE_INPUT=$(IR_CASE_TOP) CASE_OUTPUT=$(IR_CASES)/bumps/final.def \
 	  $(call pnr_run,tests/cases/ir_bumps/cut_bumps.tcl,$(IR_CASES)/bumps/cut.log) > /dev/null 2>&1 \
 	  || (tail -20 $(IR_CASES)/bumps/cut.log; exit 1)
 	$(call ir_analysis,bfx_top,$(IR_CASES)/bumps/final.def,$(IR_DIR)/bfx_top/power.tsv,$(IR_CASES)/bumps)

@@ -121,15 +121,25 @@ set sources {VDD {} VSS {}}
 if {[info exists ::env(IR_BUMPS)]} {
   source $::env(IR_CONFIG)
 
-  set die     [$block getDieArea]
-  set columns [expr {int(([$die dx] / double($dbu) - 2 * $bump_margin) / $bump_pitch) + 1}]
-  set rows    [expr {int(([$die dy] / double($dbu) - 2 * $bump_margin) / $bump_pitch) + 1}]
+  set die [$block getDieArea]
+  if {[info exists bump_origin]} {
+    lassign $bump_origin bump_x bump_y
+  } else {
+    set bump_x $bump_margin
+    set bump_y $bump_margin
+  }
+  if {[info exists bump_counts]} {
+    lassign $bump_counts columns rows
+  } else {
+    set columns [expr {int(([$die dx] / double($dbu) - 2 * $bump_margin) / $bump_pitch) + 1}]
+    set rows    [expr {int(([$die dy] / double($dbu) - 2 * $bump_margin) / $bump_pitch) + 1}]
+  }
   set pattern {}
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
       lappend pattern [format "%s %.3f %.3f" $net \
-        [expr {$bump_margin + $i * $bump_pitch}] [expr {$bump_margin + $j * $bump_pitch}]]
+        [expr {$bump_x + $i * $bump_pitch}] [expr {$bump_y + $j * $bump_pitch}]]
     }
   }
 

@@ -35,14 +35,16 @@ timing_case_capture := test_mode=1 scan_en=0
 timing_libs_ss := $(LIB_FILES)
 timing_libs_ff := $(FAST_LIB_FILES)
 
-# the top's layout that the checks read: the release's, or the ECO's
+# the top's layout that the checks read: the release's, the ECO's or the
+# compact top's, with the mode constraints of its level
 TIMING_TOP     ?= $(BUILD)/bfx_top
+TIMING_LEVEL   ?= bfx_top
 
 TIMING_LAYOUT  := $(TIMING_TOP)/final.v $(TIMING_TOP)/final.spef \
                   $(BUILD)/bfx_carrier/final.v $(BUILD)/bfx_carrier/final.spef
 TIMING_SCRIPTS := checks/flat_timing.tcl checks/clock_tree.tcl checks/clock_slew.tcl \
                   $(addprefix constraints/bfx_top.,$(addsuffix .sdc,$(TIMING_MODES)) common.tcl scan.tcl) \
-                  $(SIGNOFF_HOME)/sdc.tcl
+                  $(SIGNOFF_HOME)/sdc.tcl $(if $(filter-out bfx_top,$(TIMING_LEVEL)),$(wildcard constraints/$(TIMING_LEVEL).*))
 TIMING_LIMITS  := $(INSERTION_LIMIT_PS) $(INSERTION_BUDGET_PS) $(SKEW_LIMIT_PS) $(SKEW_BUDGET_PS) \
                   $(CLOCK_SLEW_INFO_PS)
 
@@ -76,7 +78,7 @@ $(TIMING_DIR)/flat_%.txt: PNR_THREADS = $(TIMING_THREADS)
 $(TIMING_DIR)/flat_%.txt: $(TIMING_DIR)/flat_%.stamp
 	@mkdir -p $(TIMING_DIR)/logs
 	@echo "flat session, corner $(call timing_corner,$*), mode $(call timing_mode,$*)"
-	@$(call timing_session,$(call timing_corner,$*),$(call timing_mode,$*),constraints/bfx_top.$(call timing_mode,$*).sdc,$(TIMING_DIR),$(TIMING_DIR)/logs/flat_$*.log)
+	@$(call timing_session,$(call timing_corner,$*),$(call timing_mode,$*),constraints/$(TIMING_LEVEL).$(call timing_mode,$*).sdc,$(TIMING_DIR),$(TIMING_DIR)/logs/flat_$*.log)
 
 # ---------------------------------------------------------------- verdicts
 

@@ -51,7 +51,14 @@ set targets [dict create \
     } \
     south_west         {clk rst_n} \
     corner_span        20.0]]
-set target [dict get $targets $design]
+
+# The compact top holds the top's targets on an outline of its own.
+dict set targets bfx_top_compact [dict merge [dict get $targets bfx_top] [dict create \
+  aspect_slack       0.1 \
+  die_area           87500.0]]
+
+set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+set target [dict get $targets $level]
 
 # ---------------------------------------------------------------- verdicts
 
@@ -567,8 +574,10 @@ verdict slvt_share [expr {$share <= [dict get $target slvt_share]}] \
 
 if {[dict exists $target aspect]} {
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  verdict outline [expr {abs($aspect - [dict get $target aspect]) <= [dict get $target aspect_slack]}] \
-    [format "%.1f x %.1f um, %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set area_ok [expr {![dict exists $target die_area] || $die_area <= [dict get $target die_area]}]
+  verdict outline [expr {abs($aspect - [dict get $target aspect]) <= [dict get $target aspect_slack] && $area_ok}] \
+    [format "%.1f x %.1f um, %.0f um2, %.2f:1" [um [$die dx]] [um [$die dy]] $die_area $aspect]
 
   set partitions {}
   foreach inst $macros {

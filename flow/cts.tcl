@@ -80,6 +80,26 @@ proc along {corners distance} {
   return [list $x0 $y0]
 }
 
+# Repeaters at equal steps of at most span along a path of corners, from a
+# net that a buffer drives. The net after the last one is returned.
+proc add_repeaters {block master name net corners span} {
+  set length 0
+  foreach {x0 y0} [lindex $corners 0] break
+  foreach corner [lrange $corners 1 end] {
+    lassign $corner x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    lassign $corner x0 y0
+  }
+  set steps [expr {int(ceil(double($length) / [dbu $span]))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set next [odb::dbNet_create $block ${name}_net_$step]
+    lassign [along $corners [expr {$length * $step / $steps}]] x y
+    add_buffer $block $master ${name}_$step $net $next $x $y
+    set net $next
+  }
+  return $net
+}
+
 set tree_nets {}
 if {[info exists clock_trunk_buffer]} {
   set db     [ord::get_db]
@@ -164,9 +184,14 @@ if {[info exists clock_trunk_buffer]} {
       incr pin_x $x
     }
     set pin_x [expr {$pin_x / [llength $column_pins]}]
+    set branch_input $cross_net
+    if {[info exists clock_branch_span]} {
+      set branch_input [add_repeaters $block $branch_master clock_branch_repeater_$column $cross_net \
+        [list [list $cross_x $cross_y] [list $pin_x $cross_y]] $clock_branch_span]
+    }
     set branch_net [odb::dbNet_create $block clock_branch_$column]
     set branch($column) [add_buffer $block $branch_master clock_branch_buffer_$column \
-      $cross_net $branch_net $pin_x $cross_y]
+      $branch_input $branch_net $pin_x $cross_y]
     foreach iterm $column_pins {
       $iterm connect $branch_net
     }
@@ -184,6 +209,15 @@ if {[info exists clock_trunk_buffer]} {
       set test_net [odb::dbNet_create $block clock_branch_test]
       add_buffer $block $branch_master clock_branch_buffer_test \
         $cross_net $test_net $cross_x [expr {$cross_y - [dbu 1.0]}]
+
+      # Where the level asks for it, the way down to the multiplexer is
+      # repeated too, so that the delay chain ahead of it starts from a
+      # sharp edge.
+      if {[info exists clock_branch_span]} {
+        lassign [[$iterm getInst] getLocation] mux_x mux_y
+        set test_net [add_repeaters $block $branch_master clock_test_repeater $test_net \
+          [list [list $cross_x $cross_y] [list $cross_x $mux_y] [list $mux_x $mux_y]] $clock_branch_span]
+      }
       $iterm connect $test_net
     } elseif {![[$iterm getInst] isBlock]} {
       $iterm connect $register_net

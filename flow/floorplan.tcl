@@ -128,10 +128,20 @@ if {$design eq "bfx_top"} {
   set partition_width  [microns [$master getWidth]]
   set partition_height [microns [$master getHeight]]
 
-  set east_column  [expr {$core_right - $east_strip - $partition_width}]
-  set west_column  [expr {$east_column - $channel - $partition_width}]
-  set south_row    [expr {$core_bottom + $south_strip}]
+  # A level may set the array's southwest corner instead of the east and
+  # south strip depths.
+  if {[info exists partition_origin]} {
+    lassign $partition_origin west_column south_row
+    set east_column [expr {$west_column + $partition_width + $channel}]
+  } else {
+    set east_column [expr {$core_right - $east_strip - $partition_width}]
+    set west_column [expr {$east_column - $channel - $partition_width}]
+    set south_row   [expr {$core_bottom + $south_strip}]
+  }
   set north_row    [expr {$south_row + $partition_height + $channel}]
+  if {$east_column + $partition_width > $core_right} {
+    error "partitions of $partition_width x $partition_height um do not fit the core"
+  }
   if {$west_column < $core_left || $north_row + $partition_height > $core_top} {
     error "partitions of $partition_width x $partition_height um do not fit the core"
   }

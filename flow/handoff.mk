@@ -20,8 +20,12 @@ HANDOFF_VIEW_SDC := constraints/bfx_top.views.sdc
 HANDOFF_TOP       ?= $(BUILD)/bfx_top
 HANDOFF_TOP_FINAL ?= flow/final.tcl
 
+# The mode constraints of the top can be those of another level.
+HANDOFF_TOP_CONSTRAINTS ?= bfx_top
+
 handoff_build = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
 handoff_final = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP_FINAL),flow/final.tcl)
+handoff_constraints = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP_CONSTRAINTS),$(1))
 
 # environment of a layout session on level $(1)'s layout
 handoff_env = $(call layout_env,$(1)) BUILD_DIR=$(call handoff_build,$(1))
@@ -119,12 +123,13 @@ $(HANDOFF_DIR)/$(1)/$(1)_logical.v: $(HANDOFF_WORK)/stamps/$(1)_logical.stamp
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_WORK)/stamps/$(1)_$(mode).stamp: FORCE | $(call handoff_build,$(1))/final.odb $(call block_lefs,$(1))
 	@$$(STAMP) $$@ $(call handoff_build,$(1))/final.odb $(call handoff_build,$(1))/final.spef flow/handoff.tcl flow/session.tcl \
-	  flow/$(1).cfg.tcl $(call block_lefs,$(1)) $(call block_libs,$(1)) $(wildcard constraints/$(1).*.sdc constraints/$(1).*.tcl) \
+	  flow/$(1).cfg.tcl $(call block_lefs,$(1)) $(call block_libs,$(1)) $(wildcard constraints/$(1).*.sdc constraints/$(1).*.tcl \
+	    constraints/$(call handoff_constraints,$(1)).*) \
 	  $(SIGNOFF_HOME)/sdc.tcl --word "$$(PNR_VERSION)" --word "$(LIB_FILES) $(MACRO_LIB_FILES)"
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc: $(HANDOFF_WORK)/stamps/$(1)_$(mode).stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$$(call handoff_env,$(1)) HANDOFF_VIEW=sdc HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(1).$(mode).sdc \
+	$$(call handoff_env,$(1)) HANDOFF_VIEW=sdc HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(call handoff_constraints,$(1)).$(mode).sdc \
 	  HANDOFF_DIR=$$(dir $$@) $$(call handoff_session,flow/handoff.tcl,$(HANDOFF_WORK)/logs/$(1)_$(mode).log)
 	@! grep -n "^ *source " $$@ || { echo "$$@ still sources a file"; exit 1; }
 )
@@ -239,7 +244,7 @@ $(1)/$(1).gds | $(call handoff_build,$(1))/final.gds of flow/gds.py, copied | th
 $(1)/$(1).v | $(call handoff_build,$(1))/final.v of $(call handoff_final,$(1)), copied | with the physical-only cells (fill, decap, tap)
 $(1)/$(1)_logical.v | flow/handoff.tcl (netlist) | without the physical-only cells, tie cells kept
 $(1)/$(1).spef | $(call handoff_build,$(1))/final.spef of $(call handoff_final,$(1)), copied | the only extracted corner, because the kit has one rule set (rcx_patterns.rules)
-$(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc | flow/handoff.tcl (sdc) from constraints/$(1).$(mode).sdc | self-contained, with port budgets against the register nearest the mean clock arrival at SS
+$(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc | flow/handoff.tcl (sdc) from constraints/$(call handoff_constraints,$(1)).$(mode).sdc | self-contained, with port budgets against the register nearest the mean clock arrival at SS
 )$(foreach rail,$(HANDOFF_RAILS),$(1)/ir/$(1)_$(rail).png | checks/ir_report.py verdict (checks/ir.mk), copied | static drop at 1.25 times peak power
 $(1)/ir/$(1)_$(rail)_drop.tsv | checks/ir_report.py points | static drop at 1.25 times peak power at each rail node
 )

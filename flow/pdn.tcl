@@ -45,6 +45,27 @@ proc connect_layers {grid connections} {
   }
 }
 
+# ---------------------------------------------------------------- bump grid
+
+# Bump (i, j) stands at the origin plus i and j pitches. Without settings of
+# its own, the origin is the bump margin from the die's corner and the grid
+# fills the die.
+if {[info exists bump_pitch]} {
+  set die [[ord::get_db_block] getDieArea]
+  if {[info exists bump_origin]} {
+    lassign $bump_origin bump_x bump_y
+  } else {
+    set bump_x $bump_margin
+    set bump_y $bump_margin
+  }
+  if {[info exists bump_counts]} {
+    lassign $bump_counts columns rows
+  } else {
+    set columns [expr {int(([microns [$die dx]] - 2 * $bump_margin) / $bump_pitch) + 1}]
+    set rows    [expr {int(([microns [$die dy]] - 2 * $bump_margin) / $bump_pitch) + 1}]
+  }
+}
+
 # ---------------------------------------------------------------- bump bands
 
 # The top layer fills each band between two bump columns with straps of one
@@ -53,9 +74,7 @@ proc connect_layers {grid connections} {
 # where straps of both nets beside every column were fed only every pitch.
 if {[info exists band_layer]} {
   set core      [[ord::get_db_block] getCoreArea]
-  set die       [[ord::get_db_block] getDieArea]
   set half      [expr {$bump_pad / 2.0}]
-  set columns   [expr {int(([microns [$die dx]] - 2 * $bump_margin) / $bump_pitch) + 1}]
   set pitch     [expr {$band_strap_width + $band_strap_spacing}]
   set core_west [microns [$core xMin]]
   set core_east [microns [$core xMax]]
@@ -68,8 +87,8 @@ if {[info exists band_layer]} {
   # Column i's VDD pads reach east when i is odd and west when i is even,
   # so the band east of an odd column is VDD, and so are both edge bands.
   for {set i -1} {$i < $columns} {incr i} {
-    set west [expr {$i < 0 ? $west_edge : $bump_margin + $i * $bump_pitch + $half + $band_clearance}]
-    set east [expr {$i == $columns - 1 ? $east_edge : $bump_margin + ($i + 1) * $bump_pitch - $half - $band_clearance}]
+    set west [expr {$i < 0 ? $west_edge : $bump_x + $i * $bump_pitch + $half + $band_clearance}]
+    set east [expr {$i == $columns - 1 ? $east_edge : $bump_x + ($i + 1) * $bump_pitch - $half - $band_clearance}]
     set net  [expr {$i % 2 != 0 ? "VDD" : "VSS"}]
     set count [expr {int(($east - $west - $band_strap_width) / $pitch) + 1}]
     set first [expr {($west + $east - ($count - 1) * $pitch) / 2.0}]
@@ -134,7 +153,6 @@ if {[info exists bump_pitch]} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer M9]
   set below [[ord::get_db_tech] findLayer M8]
-  set die   [$block getDieArea]
   set half  [dbu [expr {$bump_pad / 2.0}]]
   set report  [open $reports/bumps.txt w]
   set fingers [open $reports/bump_fingers.txt w]
@@ -161,13 +179,11 @@ if {[info exists bump_pitch]} {
   set via_pitch [dbu [expr {$band_strap_width + $band_strap_spacing}]]
   set via_count [expr {int((2 * $half - [dbu $band_strap_width]) / $via_pitch) + 1}]
 
-  set columns [expr {int(([microns [$die dx]] - 2 * $bump_margin) / $bump_pitch) + 1}]
-  set rows    [expr {int(([microns [$die dy]] - 2 * $bump_margin) / $bump_pitch) + 1}]
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
       set net [$block findNet [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]]
-      set x [dbu [expr {$bump_margin + $i * $bump_pitch}]]
-      set y [dbu [expr {$bump_margin + $j * $bump_pitch}]]
+      set x [dbu [expr {$bump_x + $i * $bump_pitch}]]
+      set y [dbu [expr {$bump_y + $j * $bump_pitch}]]
 
       # the M9 straps of the bump's net on the nearer side
       set strap ""
