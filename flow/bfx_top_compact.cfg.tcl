@@ -9,7 +9,7 @@ source flow/bfx_top.cfg.tcl
 
 # The partition array is unchanged and stands 50 um from the west edge,
 # which leaves rows beside the FIFO pins, and 24 um from the south edge. The
-# east strip is then 25.5 um deep and the north strip 11.3 um.
+# east strip is then 25.4 um deep and the north strip 11.3 um.
 set die_size            {375.0 230.0}
 set partition_origin    {50.0 24.0}
 
