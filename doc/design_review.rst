@@ -183,3 +183,75 @@ Q12   The resets do not say that the       minor     Stated: every clock runs wh
 Q13   The list of unscanned flops is not   minor     The design specification, section 8,    the ECO's chain report and
       updated for the new synchronizers              lists them for release 1.1              the scan shift test
 ====  ===================================  ========  ======================================  ============================
+
+4. Compact top (release 2.0)
+============================
+
+The plan of the compact outline was worked through with concrete cases
+before its layout settings were written. The faults shown are listed below
+with the fix and the run that covers each.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix                                     Covered by
+====  ===================================  ========  ======================================  ============================
+D1    Eight bump columns at 12.5 um        serious   Seven columns at x = 25 + 50i and five  run 13 (drop of the placed
+      margins leave the west band 0.72 um            rows from y = 15 um, the drop solved    top, 1.878% and 1.863% at
+      wide, so five pads of each outer               at placement; eight columns only if     1.25x), run 14 (sign-off
+      column, the FIFO's VDD pads among              that misses                             ir, own IR check)
+      them, have no M9 band
+D2    A centred offset puts the columns    moderate  The offset traded against the middles:  runs 13 and 14, as D1
+      4.9 and 9.7 um from the partitions'            with the west strip at 50 um the
+      supply middles                                 columns lie 2.6 and 2.2 um from them
+D3    A 45 um west strip leaves 2.48 um    serious   West strip 50 um, east 25.4 um, which   own floorplan check (run
+      of rows for both gaps beside the               keeps the outline                       14), run 13 (FIFO paths
+      FIFO columns                                                                           +214.0 and +261.8 ps)
+D4    A clock-path limit taken as 60 ps    moderate  66 ps at SS, from the lowest SS to TT   own clock slew check, every
+      at SS fails release 1.1's tree                 ratio at clock pins (1.10), and         pin, corner and mode, with
+      (114.3 ps at the scan clock's                  repeaters every 50 um or less on the    its 60 ps bad case (run 14)
+      delay chain)                                   branches and the way down to the test
+                                                     multiplexer
+D5    The egress path is no shorter, and   minor     Stated in the specification; the top's  run 14 (sign-off slack and
+      1,250 um^2 is left under the goal              share met again by the new placement    flat timing)
+====  ===================================  ========  ======================================  ============================
+
+The changed design specification (section 12) and integration notes
+(section 8) were then given, with the requirements alone, to a reviewer who
+had no part in them. The faults shown are listed below. None changed the
+layout, which was built before the review ended. Each changed the
+specifications or is covered by a figure of the routed top.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix or reason for none                  Covered by
+====  ===================================  ========  ======================================  ============================
+C1    The top's egress share had 5 ps to   moderate  None needed: the routed top meets it    run 14 (sign-off slack,
+      spare in release 1.x, and the                  again; the path is timed on the         flat timing across the
+      narrower north strip may detour                routed top before the outline is        partition boundary)
+      carrier 0's egress                             accepted
+C2    The strips' track counts include     moderate  Counts restated on M4 and M6 alone;     runs 13 and 14 (overflow
+      M2 under the rows, and the                     the overflow is recorded and left       and router markers)
+      southeast corner overflows at                  standing, since detailed routing
+      global route                                   clears it with no marker
+C3    A trunk segment of 100 um breaks     moderate  None in the layout: the trunk is        own clock slew check (run
+      66 ps, as the unrepeated 77 and                driven by the strongest buffer and      14, every pin of the top's
+      97 um wires of release 1.1 did                 the routed pins read 61.0 ps at most    tree at most 61.0 ps at SS)
+                                                     at SS; stated in the specification
+C4    The limit is said to cover every     moderate  The partition's tree is release 1.1's   own clock slew check (run
+      clock path, but no figure is given             and reads 63.5 ps at most at SS on the  14, both levels flat)
+      inside the frozen partition                    compact top; stated
+C5    The 1.10 ratio comes from the        minor     Restated: the lowest ratio over the     sign-off clocks check (TT
+      drivers of release 1.1, and pins               whole tree, 1.06, would give 63.6 ps;   slew at register clock pins)
+      with a ratio of 1.06 at 66 ps read             the routed compact tree's pins read
+      62.3 ps at TT                                  61.0 ps at most at SS and 46.1 ps at
+                                                     most at TT, where sign-off reads them
+C6    The clock budget's rows do not add   minor     Measured figures replace the planned    own clock tree check (run
+      up, and 318 + 179 ps is 497 ps, not            ones; the insertion is 541.1 ps,        14)
+      490 ps                                         within the 595 ps limit but over
+                                                     release 1.x's 490 ps
+C7    The drop estimate at placement       minor     The 1x row is marked as derived; the    run 14 (sign-off ir at 1x,
+      leaves out the top's clock tree,               routed top's drop is measured           own IR check at 1.25x)
+      and its 1x row is the 1.25x figure
+      divided
+C8    The bump formula fixes positions     minor     The integration notes tie the block's   not covered by a test
+      but not which rail meets which                 point (25, 15) to a package VDD bump
+      package bump
+====  ===================================  ========  ======================================  ============================

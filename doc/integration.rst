@@ -20,7 +20,8 @@ handoff-eco`` builds the views of release 1.1 from a clean checkout into
 ``build/handoff_eco/``, and ``make handoff`` those of release 1.0 into
 ``build/handoff/``, one folder per level, each with a manifest that gives
 every file's generator, the commit and a SHA-256 checksum. The top's files
-of release 1.1 keep the name ``bfx_top``.
+of release 1.1 keep the name ``bfx_top``. Release 2.0 is the same block on a
+smaller outline, and section 8 gives its views and what differs.
 
 ==============================  ================================================  =====================
 File                            Content                                           Per
@@ -259,3 +260,80 @@ The limitations below are known at hand-off.
   capture at speed.
 - After a symbol shorter than the FIFO, the phase of that symbol is not
   defined (interface specification, section 4.1).
+
+8. Release 2.0
+==============
+
+8.1 Hand-off
+------------
+
+Release 2.0 is ``bfx_top`` with release 1.1's function, ports and
+partitions, laid out again on a smaller outline. The partition
+``bfx_carrier`` is release 1.1's to the byte, and only the top level is
+new. ``make handoff-compact`` builds the views from a clean checkout into
+``build/handoff_compact/``, one folder per level with a manifest, as in
+section 1. The top's files keep the name ``bfx_top``. The views of the top
+are listed below, and their content is that of the table in section 1.
+
+=========================  ===================================================================
+View                       Files
+=========================  ===================================================================
+layout                     ``bfx_top.gds``, merged with the partition
+abstract                   ``bfx_top.lef``
+timing models              ``bfx_top_ss.lib``, ``bfx_top_ff.lib``, ``bfx_top_tt.lib``
+netlists                   ``bfx_top.v`` with the physical-only cells,
+                           ``bfx_top_logical.v`` without them
+parasitics                 ``bfx_top.spef``
+constraints                ``bfx_top_func.sdc``, ``bfx_top_shift.sdc``, ``bfx_top_mbist.sdc``
+static drop at 1.25x peak  ``ir/bfx_top_VDD.png``, ``ir/bfx_top_VSS.png`` and the drop at
+                           each rail node
+peak-run activity          ``activity/peak.vcd.gz``, ``activity/peak_names.tsv``
+manifest                   generator, commit and SHA-256 checksum of every file
+=========================  ===================================================================
+
+8.2 Footprint
+-------------
+
+The outline is 375 by 230 um. The pin sides and layers are those of
+release 1.1, with the signal pins on M6 along the west and east edges and
+on M5 along the south edge. The pins are spread over the shorter edges as
+below, in um from the southwest corner, from the layout of run 13.
+
+=====  ============================================  =====  =================
+Edge   Pins                                          Count  Place
+=====  ============================================  =====  =================
+west   ``ing0_*`` to ``ing3_*``                      268    y = 48.8 to 220.8
+east   ``eg0_*`` to ``eg7_*``, ``rot_*``             427    y = 12.0 to 224.8
+south  ``reg_*``, TAP, scan, ``clk``, ``rst_n``      135    x = 2.0 to 372.9
+north  none                                          0      -
+=====  ============================================  =====  =================
+
+``clk`` and ``rst_n`` stay at the southwest corner, at x = 4.0 and 6.0 um
+on the south edge, beside the clock generator.
+
+Bump (i, j) is placed at (25 + 50i, 15 + 50j) um from the southwest corner
+for i = 0 to 6 and j = 0 to 4, with VDD where i + j is even, which gives
+18 VDD and 17 VSS bumps. The block must be placed so that these points fall
+on the package's 50 um checkerboard with the point (25, 15) on a VDD bump,
+since a shift by one pitch would put each rail on the other's bumps. The bump pads are on M9. M8 and M9
+carry power only, and the top's signals route on M1 to M7, so no chip
+signal may cross the block. The drop is shared between the levels as in
+section 4, and the grid is described in the design specification, section
+12.3.
+
+8.3 Changes from release 1.1
+----------------------------
+
+The integrator sees the changes below. The ports, the register map, the
+resets, the modes and the function are those of release 1.1.
+
+- The outline is 375 by 230 um (86,250 um^2) instead of 400 by 250 um, with
+  the same pin sides and the pins placed again along the shorter edges.
+- The block has 35 bumps instead of 40. The rows lie 15 um from the south
+  and north edges instead of 25 um, and the column at x = 375 um of release
+  1.1 is dropped, because it would fall on the east edge.
+- The constraints of every mode limit the slew of every clock path to
+  66 ps at SS (``set_max_transition -clock_path``), and the block's own
+  tree is built to it.
+- The clock arrival figures of section 2 are release 1.1's. Those of
+  release 2.0 are given by its timing models.

@@ -799,3 +799,318 @@ a 400 ps share by 68 ps (run 10). The partition is signed off again on its
 unchanged layout with an external delay of 600 ps at the FIFO outputs. Its
 layout flow keeps the equal split, so that the partition's release 1.0
 layout is rebuilt to the byte.
+
+12. Compact top (release 2.0)
+=============================
+
+12.1 Outline and strips
+-----------------------
+
+Release 2.0 is a derivative of release 1.1 with a smaller top. Its function
+is release 1.1's, with posted register writes (section 11), and the
+partition ``bfx_carrier`` is release 1.1's to the byte. Only the top is laid
+out again, from RTL, on an outline whose die area may not exceed the
+specification's limit of 87,500 um^2. Releases 1.0 and 1.1 (release 1.x
+below) are not changed.
+
+The outline of release 1.x follows the partition array and the bump grid
+(section 5.2), and its strips are deeper than their contents need. The
+compact top keeps the array, four partitions of 144.8 by 92.3 um with 10 um
+channels, 299.6 by 194.7 um in all, and sizes each strip from what it
+holds. The depths below count from the die edge to the partitions.
+
+=====  =======  ==============================================================
+Strip  Depth    Contents
+=====  =======  ==============================================================
+west   50.0 um  ingress units, four FIFO macros in two columns, carrier 2 and
+                3 buses between the columns
+east   25.4 um  egress and rotation registers, 427 pins
+south  24.0 um  register port and write queue, TAP, BIST control, delay
+                tables, clock trunk, carrier 3's tone bus, carrier 1's egress
+north  11.3 um  carrier 2's tone bus, carrier 0's egress
+=====  =======  ==============================================================
+
+The west strip is set by the FIFO columns. Each macro is 16.72 um wide with
+a 2 um halo. The outer column stands at the 1.08 um core margin and the
+inner one 6 um further east, which leaves room between the halos for the
+buses of carriers 2 and 3. The ingress units stand beside the FIFO pins in
+5.5 um of rows between the inner column's halo and the partitions' halo.
+
+.. code-block:: text
+
+   west = 1.08 + 16.72 + 6.0 + 16.72 + 2.0 + 5.5 + 2.0 = 50.0 um
+
+A 45 um strip would leave about 2.5 um of rows for the gap between the
+columns and the gap beside the inner column together, less than the width
+of a flop, and the ingress units with their 128-bit output registers would
+stand far from the FIFO pins on 1 GHz paths.
+
+The east strip keeps about the 25 um depth that section 5.1 already allows
+for it. Its 22.3 um of rows between the core edge and the partitions' halo hold
+the egress and rotation registers, and its edge takes the 427 east pins
+(section 12.2). The width is then 50.0 + 299.6 + 25.4 = 375.0 um. At that
+width the area limit allows a height of at most 233.3 um, and the aspect
+ratio of at most 1.7 needs at least 220.6 um.
+
+The north strip carries only carrier 2's tone bus (131 signals) and carrier
+0's egress (78). Its 10.2 um inside the core offer about 370 horizontal
+tracks on M4 and M6, the layers that the rows leave free, of which the 209
+signals take 56%. The south strip takes the rest of a 230 um height. It is
+23 um deep inside the core, which gives about 840 tracks on M4 and M6 for
+carrier 3's tone bus and carrier 1's egress (209 signals), the clock trunk
+and the local routes of the strip's logic. Its 20.9 um of rows under the partitions'
+halo give about 6,300 um^2 along the array to the register port, TAP, BIST
+control and delay tables.
+
+.. code-block:: text
+
+   height = 24.0 + 194.7 + 11.3 = 230.0 um
+   area   = 375.0 * 230.0       = 86,250 um^2   (1.63:1)
+
+The outline is 1,250 um^2 under the limit. The floorplan check holds the
+aspect ratio between 1.5 and 1.7 and the die area to at most 87,500 um^2.
+
+The array's origin is (50.0, 24.0) um. The floorplan stage of run 13
+placed the objects as below, in um from the southwest corner of the die.
+The south partitions are mirrored as in release 1.x, and the channels cross
+at (199.8, 121.4).
+
+=====================  ==============  ===========  ==========================================
+Object                 Origin          Orientation  Contents
+=====================  ==============  ===========  ==========================================
+``u_carrier0``         (50.0, 126.4)   R0           carrier 0, northwest
+``u_carrier1``         (50.0, 24.0)    MX           carrier 1, southwest
+``u_carrier2``         (204.8, 126.4)  R0           carrier 2, northeast
+``u_carrier3``         (204.8, 24.0)   MX           carrier 3, southeast
+``u_ingress2`` FIFO    (1.08, 130.5)   MY           outer column, north row
+``u_ingress3`` FIFO    (1.08, 28.2)    MY           outer column, south row
+``u_ingress0`` FIFO    (23.80, 130.5)  MY           inner column, north row
+``u_ingress1`` FIFO    (23.80, 28.2)   MY           inner column, south row
+west strip             (0, 0)          50.0 wide    ingress units, FIFO macros
+east strip             (349.6, 0)      25.4 wide    egress registers, rotation
+south strip            (50.0, 0)       24.0 high    register port, TAP, BIST control, delay
+                                                    tables, clock trunk
+north strip            (50.0, 218.7)   11.3 high    carrier 2 tone bus, carrier 0 egress
+vertical channel       (194.8, 24.0)   10 wide      carrier 2 and 3 tone buses, carrier 0 and
+                                                    1 egress
+horizontal channel     (50.0, 116.4)   10 high      clock branches, partition control
+=====================  ==============  ===========  ==========================================
+
+The FIFO macros are mirrored (MY) to face their pins east, as in release
+1.x.
+
+12.2 Pins
+---------
+
+The pin sides are those of release 1.x (section 5.4). The pins are placed
+again along the shorter edges, as listed below from the floorplan of run
+13, with the mean pitch of release 1.x beside them.
+
+=====  ==========================================  ====  ========  ==========  ===========
+Edge   Interfaces                                  Pins  Span      Mean pitch  Release 1.x
+=====  ==========================================  ====  ========  ==========  ===========
+west   ingress, carriers 0 to 3                    268   172.0 um  0.64 um     0.58 um
+east   egress streams 0 to 7, rotation             427   212.7 um  0.50 um     0.49 um
+south  register port, TAP, scan, ``clk``,          135   370.8 um  2.77 um     -
+       ``rst_n``
+north  none                                        0     -         -           -
+=====  ==========================================  ====  ========  ==========  ===========
+
+``clk`` and ``rst_n`` stand at the southwest corner, with ``clk`` at
+x = 4.0 um on the south edge, beside the clock generator. The east edge is
+20 um shorter than in release 1.x and keeps almost the same pitch, because
+its pins already spanned only 207 um of the longer edge.
+
+12.3 Bumps and power grid
+-------------------------
+
+The package keeps its 50 um checkerboard of VDD and VSS bumps, and the
+block's offset against it is a design choice. It is traded between the
+edge margins, which decide whether the outer pads have an M9 band of their
+net, and the partitions' supply middles at x = 122.4 and 277.2 um, where
+the sign-off solver feeds each partition (section 7.1). The planned offset
+is the one built. Bump (i, j) is placed at (25 + 50i, 15 + 50j) um for i = 0 to 6
+and j = 0 to 4, with VDD where i + j is even, which gives 35 bumps, 18 VDD
+and 17 VSS. The offsets compare as below.
+
+===========  =======================  =====  =======  ===============  =======================
+Offset       Columns at x             Rows   Bumps,   Middle to        Edge bands
+                                             VDD and  nearest column
+                                             VSS
+===========  =======================  =====  =======  ===============  =======================
+release 1.x  25 + 50i, i = 0 to 7     5      20, 20   2.8 and 7.5 um   west and east
+planned      25 + 50i, i = 0 to 6     5      18, 17   2.6 and 2.2 um   west, and east of
+                                                                       about 40 um
+alternative  12.5 + 50i, i = 0 to 7   5      20, 20   9.9 and 14.7 um  none that holds a strap
+===========  =======================  =====  =======  ===============  =======================
+
+Release 1.x's eighth column would fall on the east edge at x = 375 um, so
+the planned grid has one M9 band of about 40 um east of the column at
+x = 325 um. With the bands alternating from VDD at the west edge, the east
+band is VSS and is fed by the two VSS pads of that column alone. The rows lie
+15 um from the south and north edges.
+
+The alternative keeps 20 bumps per rail, but its 12.5 um margins leave an
+edge band from x = 2.68 to 3.4 um, too narrow for one 1.6 um strap. Five
+pads of each outer column would then feed M8 only, among them the VDD pads
+over the FIFOs, which draw 25.4 mW of the top's 35.7 mW (section 7.3).
+Eight columns with edge bands need about 387 um of width, which would take
+the die to 89,010 um^2, over the limit. The drop was solved at placement
+for the planned offset, and the offset was kept because it holds the top's
+share (section 12.5). The alternative was to be solved only if the planned
+offset had missed.
+
+The grid keeps the structure and strap sizes of section 7.1, derived again
+for the bump positions. M9 bands of one net lie between the bump columns,
+and each band is fed by the pads of both columns beside it. The pads are
+16 um combs of M9 fingers over the M8 straps. M8 runs horizontally every
+5.0 um, M7 every 5.4 um and every 2.7 um over the middle 24 um of each
+partition, and the top's own M5 and M6 straps every 5.4 um. M8 and M9
+carry power only.
+
+12.4 Clock tree
+---------------
+
+The clock enters at the southwest corner pin. The trunk runs east along
+the south strip, 12 um above the core edge and so along the middle of the
+strip, then up the vertical channel to the cross at (199.8, 121.4) um. The
+cross lies 195.8 um east of the pin and 120.3 um above the core edge,
+which makes the trunk about 316 um long against 339 um in release 1.x. It keeps a
+repeater every 100 um or less, each the strongest clock buffer, which drives
+a 100 um segment with a sharper edge than the branch buffers of release
+1.x drove their unrepeated wires. From the cross the branches run west and
+east along the horizontal channel, 77.4 um each, to the four partition
+clock pins at x = 122.4 and 277.2 um. The top's register groups and the
+SRAMs get their tree below the cross as in section 6.
+
+Two kinds of wire are repeated every 50 um or less, which release 1.x left
+unrepeated: the branches from the cross to the partition clock pins, and
+the way down from the cross to the test clock multiplexer of the register
+front end. Each branch to a partition therefore holds one repeater.
+
+The limits are 595 ps of insertion and 100 ps of skew across both levels.
+The partition's tree is release 1.1's, 140 to 179 ps from its clock pin at
+SS, so the insertion stays within release 1.x's 490 ps only if the top
+brings ``clk`` to the partition pins by 311 ps. The table below keeps that
+aim, and the routed top of run 14 missed it by 51 ps while staying within
+the limit. Its repeaters and the tree built to the slew limit below, with
+more levels over the top's registers, made the top's registers 43 ps later
+than in release 1.x, and the branches were delayed to meet them.
+
+=================================================  ==============  =============  =============  ======
+Segment                                            Planned         Release 1.x    Run 14         Limit
+=================================================  ==============  =============  =============  ======
+corner pin to partition clock pins                 311 ps at most  305 to 318 ps  342 to 367 ps
+partition pin to registers and SRAM clock pins     140 to 179 ps   140 to 179 ps  142 to 179 ps
+insertion, all registers and SRAMs of both levels  490 ps at most  445 to 490 ps  488 to 541 ps  595 ps
+skew of all registers of both levels               60 ps           45 ps          53 ps          100 ps
+=================================================  ==============  =============  =============  ======
+
+Sign-off reads the slew at the register clock pins at the typical corner,
+against 60 ps (47.9 ps on release 1.1). The constraints of the compact top
+also limit the slew of every clock path at the slow corner
+(``set_max_transition -clock_path``). The project's own check reads the
+slew at every pin of every clock tree (buffers, gates, multiplexers and
+clock pins) at each corner and mode of the final layout, and ``make
+signoff`` fails where one is over.
+
+The limit is derived from release 1.1's routed top, on which the SS and TT
+slews of every clock-path pin were read with the same parasitics. The
+ratio of a pin's SS slew to its TT slew lies between 1.06 and 1.97 over
+the tree, and between 1.10 and 1.51 at the clock pins of registers, SRAMs
+and partitions. The lowest ratio at these clock pins, 1.10, is found at the
+partitions' clock pins, which long wires drive. The worst register pins
+read 65.7 ps at SS and 48.2 ps at TT (a ratio of 1.36). At the lowest
+ratio a clock pin stays within 60 ps at TT for up to 60 ps * 1.10 = 66 ps
+at SS, so a limit of 66 ps at SS keeps every clock pin within the typical
+limit. The ratio is one of release 1.1's drivers. Over the whole tree it
+falls to 1.06 where a wire alone sets the slew, which would give 63.6 ps,
+and sign-off itself reads the register clock pins at the typical corner.
+The tree is built to meet 66 ps at SS. On the routed compact top of run
+14 the top's tree reads 61.0 ps at most at SS and 46.1 ps at most at TT,
+and the partition's tree, release 1.1's own, 63.5 ps at SS, so both levels
+meet the limit. Release 1.x's tree has two pins
+over it, listed below, and both lie at the far end of an unrepeated wire
+from the cross.
+
+=====================================================================  ==========
+Pin of release 1.1's tree                                              Slew at SS
+=====================================================================  ==========
+input of the scan clock's delay chain at the test clock multiplexer    114.3 ps
+input of the west branch's first delay buffer                          87.6 ps
+=====================================================================  ==========
+
+The repeaters every 50 um on the branches and on the way down to the test
+multiplexer are the planned buffer stage ahead of the delay chain, and they
+count in the insertion of the clock that they carry.
+
+12.5 Area and drop estimates
+----------------------------
+
+The floorplan was judged on the placed compact top of run 13, before the
+clock tree and routing. The top's cells take 2,726 um^2 at synthesis and 3,949 um^2 once placement
+has buffered the ports and repaired slew and timing, before the clock tree. The macros, four partitions and four FIFO
+SRAMs, take 59,091.6 um^2.
+
+The placed top has no power figures of its own. Instances that keep their
+name take the figures of release 1.1's routed top (160.1 mW at the peak
+run), and the others their cell's mean from the same table. This gives
+156.4 mW at the peak-run power, 124.3 mW of it in the partitions and
+25.4 mW in the FIFO SRAMs. The figures rest on the SRAM power of section
+7.3 and are estimates. The static drop at 1.25 times that power, with the
+planned bump offset, is listed below from run 13 against the shares of
+section 7.2.
+
+=======================  ================================  ================================  ======
+Figure at 1.25x          VDD                               VSS                               Limit
+=======================  ================================  ================================  ======
+top, own check           1.878% (11.83 mV), at             1.863% (11.74 mV), at             2.25%
+                         ``u_carrier2``'s pins             ``u_carrier1``'s pins
+top, at 1x, derived      1.50%                             1.49%                             1.8%
+partition, own check     0.656%                            0.568%                            0.75%
+both levels, own check   2.534%                            2.432%                            3%
+release 1.1 routed top   1.751%                            1.810%                            2.25%
+=======================  ================================  ================================  ======
+
+The compact outline costs 0.13 points on VDD and 0.05 on VSS against
+release 1.1's routed top. This is the direction that was expected, because
+the FIFOs and partitions stand nearer the die edges and the east column is
+lost.
+
+The placed timing of run 13 at the slow corner with ideal clocks is listed
+below. The worst setup slack of ``clk`` is lower than release 1.0's placed
++118.7 ps, and the path groups of the floorplan's own interfaces keep at
+least 145.8 ps. The path from a
+partition's output FIFO to the egress registers runs as far east as in
+release 1.x and must again meet the top's 600 ps share (section 11.5).
+
+=====================================  ===========
+Path group                             Setup slack
+=====================================  ===========
+``clk``, worst path                    +54.8 ps
+FIFO read                              +214.0 ps
+FIFO to partition                      +261.8 ps
+partition outputs to egress registers  +145.8 ps
+egress ports                           +165.1 ps
+ingress ports                          +160.4 ps
+=====================================  ===========
+
+Global routing of the placed design of run 13 overflowed by 12 tracks on 10 gcell
+edges, all within 7 um of the southeast corner of carrier 3, where the
+south and east strips meet. The rotation and delay-table logic and carrier
+1's egress turn there. The result of the routing stage follows in the
+release's run record.
+
+12.6 Flow
+---------
+
+The compact top is synthesized from the RTL with the posted-writes patch
+applied to a copy, as for release 1.1. It goes through the whole top flow:
+floorplan, pins, FIFO macros, power grid, scan swap and stitching by
+location, placement, clock tree, routing, repair, fill, GDS and views.
+There is no ECO stage, and the write queue is placed with the rest of the
+south strip. The constraints by mode are release 1.1's top constraints with
+the clock-path slew limit of section 12.4 added. The top keeps four scan
+chains of at most 1,600 flops each. The outline, strip depths, partition
+origin and bumps come from the compact top's own layout settings, and
+release 1.x's settings are not changed.
