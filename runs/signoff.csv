@@ -32,6 +32,24 @@ bfx_top,setup_slack_ns,0.026202
 bfx_top,synth_cells,18190
 bfx_top,timed_endpoints,33912
 bfx_top,wire_length_um,399595
+bfx_top_compact,bench_latency_cycles,23
+bfx_top_compact,bench_peak_from_ns,25136
+bfx_top_compact,bench_peak_to_ns,73083
+bfx_top_compact,bench_reload_cycles,8709
+bfx_top_compact,bench_symbol_cycles,6336
+bfx_top_compact,cell_area_um2,4661.52
+bfx_top_compact,core_area_um2,84856.6
+bfx_top_compact,die_area_um2,86250
+bfx_top_compact,excepted_endpoints,1382
+bfx_top_compact,exceptions,15
+bfx_top_compact,hold_slack_ns,0.009666
+bfx_top_compact,max_delays_ns,1
+bfx_top_compact,period_ns,1
+bfx_top_compact,power_mw,160.012
+bfx_top_compact,setup_slack_ns,0.032792
+bfx_top_compact,synth_cells,18999
+bfx_top_compact,timed_endpoints,35202
+bfx_top_compact,wire_length_um,415446
 bfx_top_eco,bench_latency_cycles,23
 bfx_top_eco,bench_peak_from_ns,25136
 bfx_top_eco,bench_peak_to_ns,73083
