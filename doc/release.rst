@@ -1,16 +1,117 @@
 ..
    ==========================================================================
-   release.rst : releases 1.1 and 1.0 of vinita-bfx
+   release.rst : releases 2.0, 1.1 and 1.0 of vinita-bfx
    ==========================================================================
 
 ========================
 vinita-bfx releases
 ========================
 
-1. Release 1.1
+1. Release 2.0
 ==============
 
 1.1 Contents
+------------
+
+Release 2.0 is a derivative of release 1.1 on a smaller outline, as it is
+handed to chip integration. Its function, ports and registers are release
+1.1's, with posted register writes, and its partition ``bfx_carrier`` is
+release 1.1's to the byte. Only the top ``bfx_top`` is laid out again, from
+the patched RTL, through the whole top flow on an outline of 375 by 230 um
+(design specification, section 12). In the repository it is the level
+``bfx_top_compact``. Its layout is that of run 14, and ``make handoff-compact``
+writes its views, listed in the integration notes, section 8.
+
+The sign-off command ended SIGNOFF PASS on ``bfx_top_compact`` (run 14, 29
+checks, and the record of its figures). Every own check of the compact
+layout passed: flat timing of both levels in func, shift, mbist and
+capture at SS and FF, the clock tree across both levels, the clock-path
+slew at every pin of every clock tree at each corner and mode, SLVT share,
+IR drop at 1.25 times peak with maps, the netlist scan shift through all
+20 chains, the four-state reset run, the BIST of the 20 SRAMs through the
+TAP on the final netlist, the floorplan check of the compact outline, the
+gates on constraints, macros and supplies, the bump sources and the
+equivalence of the placed netlist with the patched RTL. Each check's bad
+case was refused on the compact layout.
+
+1.2 Changes
+-----------
+
+The changes from release 1.1 are listed below.
+
+- The outline is 375 by 230 um (86,250 um^2, 1.63:1) instead of 400 by
+  250 um, with the same pin sides. The strips are sized from their
+  contents: west 50.0, east 25.4, south 24.0 and north 11.3 um.
+- The block has 35 bumps in seven columns at x = 25 + 50i and five rows
+  at y = 15 + 50j, instead of 40, with the point (25, 15) on VDD.
+- The top's constraints limit the slew of every clock path to 66 ps at
+  SS, and the tree meets it at every pin of both levels. The branches to
+  the partitions and the way down to the test clock multiplexer are
+  repeated every 50 um or less.
+- The clock insertion across both levels is 541.1 ps at SS instead of
+  490.3 ps, within the 595 ps limit.
+- The RTL, testbench and patches are release 1.1's, unchanged.
+
+1.3 Figures
+-----------
+
+The main figures of release 2.0 are listed below with the run that gave
+each, beside those of release 1.1. Run 14 is the layout of commit 05a4565.
+
+==========================================  ======================  ======================  ====================
+Figure                                      Release 1.1 (run 11)    Release 2.0 (run 14)    Limit
+==========================================  ======================  ======================  ====================
+die area                                    100,000 um2             86,250 um2              87,500 um2
+aspect ratio                                1.60                    1.63                    1.5 to 1.7 (own)
+setup slack, SS, top                        +26.2 ps                +32.8 ps                0
+hold slack, FF and SS, top                  +15.3 ps, +45.1 ps      +13.4 ps, +9.7 ps       0
+flat setup and hold, both levels            +11.7 ps, +12.8 ps      +12.1 ps, +8.4 ps       0
+clk insertion and spread, both levels (SS)  490.3 ps, 45.1 ps       541.1 ps, 53.3 ps       595 ps, 100 ps
+clock-path slew at SS, worst pin            114.3 ps                63.5 ps                 66 ps
+clock slew at TT, register pins             47.9 ps                 44.9 ps                 60 ps
+peak-run power (SS)                         160.1 mW                160.0 mW                -
+IR drop at peak, sign-off, top              1.50%, 1.52%            1.60%, 1.57%            1.8%
+IR drop at 1.25 times peak, both levels     2.41%, 2.38%            2.54%, 2.43%            3%
+SLVT share                                  7.33%                   7.34%                   28%
+reload_cycles, symbol_cycles, latency       8,709, 6,336, 23        8,709, 6,336, 23        12,500, 6,336, 26
+coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%; 93.3%,    at least release
+                                            100%                    100%                    1.1's
+==========================================  ======================  ======================  ====================
+
+IR drop figures give VDD first and VSS second. The hold figures of release
+2.0 are those of the shift mode, where ``scan_clk`` reaches the register
+front end 11 ps after the core's registers.
+
+1.4 Known limitations
+---------------------
+
+The limitations of releases 1.1 and 1.0 below still hold, except the
+output FIFO margin, which the compact top meets with 117.2 ps of flat
+slack at SS. The following are added.
+
+- Global routing of the compact top ends with 20 tracks of overflow on 17
+  gcell edges at the southeast corner of carrier 3 and at the foot of the
+  vertical channel. Detailed routing clears them with no marker, and a
+  lower placement density that cleared most of them cost the egress ports
+  their timing (run 13).
+- The shift-mode hold margin at SS is 9.7 ps, from the register front
+  end's test clock arriving 11 ps after the core's registers.
+- The clock insertion is 51 ps over the plan's 490 ps, because the tree
+  built to the 66 ps slew limit has more levels over the top's registers.
+- The 66 ps limit rests on the SS to TT slew ratio of release 1.1's clock
+  pins (1.10 at least); over the whole tree the ratio falls to 1.06, which
+  would give 63.6 ps, and every pin of the routed compact top reads at
+  most 63.5 ps.
+- Q9 (a stuck symbol start that blocks a ``DELAY`` write and the port) and
+  Q10 (a W1C write that meets a set of the same ``ERROR`` bit) of the
+  design review stay untested, because the testbench is locked.
+- The peak-run activity of release 1.1's hand-off is stamped with the
+  frozen ``tb/activity_names.py``, not the patched copy that made it.
+
+2. Release 1.1
+==============
+
+2.1 Contents
 ------------
 
 Release 1.1 is release 1.0 with ECO 1, posted register writes, as it is
@@ -35,7 +136,7 @@ netlist scan shift through all 20 chains, the four-state reset run and the
 BIST of the 20 SRAMs through the TAP, the floorplan and gates checks, and
 the frozen table against the ECO's cell report.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -55,7 +156,7 @@ The changes from release 1.0 are listed below.
   patches in ``eco/``, which make applies to copies in the build folder,
   and a scripted layout stage on the release's routed top.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 1.1 are listed below with the run that gave
@@ -80,7 +181,7 @@ cells added and moved by the ECO            -                       1,736, 0 (ru
 IR drop figures give VDD first and VSS second. Release 1.0's reload figure
 is the release 1.1 testbench's reload run on the release 1.0 RTL.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The limitations of release 1.0 below still hold, except the weight reload
@@ -104,10 +205,10 @@ are added or changed.
 - Two mutants of the patched design survive the bench, both among the
   seven of release 1.0 that are argued equivalent in the record of run 07.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.0 is the frequency-domain beam expander as it is handed to chip
@@ -126,7 +227,7 @@ levels, clock slew, SLVT share, IR drop at 1.25 times peak with maps, the
 equivalence of both placed netlists, the netlist scan, reset and BIST runs,
 the floorplan and scan checks and the bump sources.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 The main figures of run 09 are listed below.
@@ -150,7 +251,7 @@ die area, top and partition                 100,000 and 13,368 um2      100,000 
 
 IR drop figures give VDD first and VSS second.
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations below are known at release.

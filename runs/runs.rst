@@ -12,37 +12,43 @@ Timing is at SS with 5% OCV and 30 ps setup uncertainty. Runs 01 to 03 are
 the flow's own reports with ideal clocks. A dash means the figure does not exist at
 that stage.
 
-===  ===========  ========  ==========  ==========  ==========  =====  ========  ===  ===============
-Run  Level        Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overflow  DRC  Area (um2)
-===  ===========  ========  ==========  ==========  ==========  =====  ========  ===  ===============
-01   bfx_carrier  67e48f8   synthesis   -           -           -      -         -    widths 10 to 14
-02   bfx_carrier  b47e216   placement   +17.6       0           -      -         -    13,368 die
-02   bfx_top      b47e216   placement   -377.5      -82,900     -      -         -    100,000 die
-03   bfx_top      9bac3f5   placement   +83.7       0           -      -         -    100,000 die
-04   bfx_carrier  aace075   sign-off    +24.3       0           +9.0   0         8    13,368 die
-05   bfx_top      269b3bb   sign-off    -297.2      -1,776      +1.7   0         402  100,000 die
-06   bfx_carrier  3e66b15   sign-off    +17.7       0           +12.4  0         0    13,368 die
-07   bfx_top      3e66b15   sign-off    +64.7       0           +16.5  0         0    100,000 die
-08   bfx_top      3e66b15   power, IR   -           -           -      -         -    100,000 die
-09   bfx_carrier  3f99d86   sign-off    +17.7       0           +12.4  0         0    13,368 die
-09   bfx_top      3f99d86   sign-off    +26.2       0           +15.3  0         0    100,000 die
-10   bfx_carrier  dafd9f2   sign-off    +17.7       0           +12.4  0         0    13,368 die
-11   bfx_top_eco  4de5915   sign-off    +26.2       0           +15.3  0         0    100,000 die
-12   bfx_carrier  715616e   sign-off    +17.7       0           +12.4  0         0    13,368 die
-12   bfx_top      715616e   sign-off    +26.2       0           +15.3  0         0    100,000 die
-12   bfx_top_eco  715616e   sign-off    +26.2       0           +15.3  0         0    100,000 die
-===  ===========  ========  ==========  ==========  ==========  =====  ========  ===  ===============
+===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
+Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overflow  DRC  Area (um2)
+===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
+01   bfx_carrier      67e48f8   synthesis   -           -           -      -         -    widths 10 to 14
+02   bfx_carrier      b47e216   placement   +17.6       0           -      -         -    13,368 die
+02   bfx_top          b47e216   placement   -377.5      -82,900     -      -         -    100,000 die
+03   bfx_top          9bac3f5   placement   +83.7       0           -      -         -    100,000 die
+04   bfx_carrier      aace075   sign-off    +24.3       0           +9.0   0         8    13,368 die
+05   bfx_top          269b3bb   sign-off    -297.2      -1,776      +1.7   0         402  100,000 die
+06   bfx_carrier      3e66b15   sign-off    +17.7       0           +12.4  0         0    13,368 die
+07   bfx_top          3e66b15   sign-off    +64.7       0           +16.5  0         0    100,000 die
+08   bfx_top          3e66b15   power, IR   -           -           -      -         -    100,000 die
+09   bfx_carrier      3f99d86   sign-off    +17.7       0           +12.4  0         0    13,368 die
+09   bfx_top          3f99d86   sign-off    +26.2       0           +15.3  0         0    100,000 die
+10   bfx_carrier      dafd9f2   sign-off    +17.7       0           +12.4  0         0    13,368 die
+11   bfx_top_eco      4de5915   sign-off    +26.2       0           +15.3  0         0    100,000 die
+12   bfx_carrier      715616e   sign-off    +17.7       0           +12.4  0         0    13,368 die
+12   bfx_top          715616e   sign-off    +26.2       0           +15.3  0         0    100,000 die
+12   bfx_top_eco      715616e   sign-off    +26.2       0           +15.3  0         0    100,000 die
+13   bfx_top_compact  b81421f   placement   +54.8       0           -      12        -    86,250 die
+14   bfx_top_compact  05a4565   sign-off    +32.8       0           +9.7   20        0    86,250 die
+===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``03_top_input_registers.rst``, ``04_partition_signoff.rst``,
 ``05_top_signoff.rst``, ``06_partition_signoff.rst``,
 ``07_top_signoff.rst``, ``08_top_grid.rst``, ``09_signoff.rst``,
-``10_egress_budget.rst``, ``11_eco.rst`` and ``12_release_1_1.rst``. Runs 04
+``10_egress_budget.rst``, ``11_eco.rst``, ``12_release_1_1.rst``,
+``13_compact_placement.rst`` and ``14_compact_signoff.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
-08 ran only the power and IR checks on the layout of run 07, and solved
+08 ran only the po    wer and IR checks on the layout of run 07, and solved
 the grid variants that led to run 09. Run 09 is one clean ``make
 signoff`` of both levels. Run 10 signed off the partition's unchanged
 layout under the output FIFO budget of release 1.1, and run 11 is ECO 1
 on the top of release 1.0. Run 12 is one clean ``make signoff`` of release
-1.1, which rebuilt the layouts of runs 09 and 11 to the byte.
+1.1, which rebuilt the layouts of runs 09 and 11 to the byte. Run 13
+judged the compact top of release 2.0 at placement, and run 14 signed it
+off. Its overflow is that of global routing, which detailed routing
+cleared.
