@@ -63,12 +63,13 @@ $(COMPACT_REVIEW)/ir/power.tsv: $(COMPACT_BUILD)/place.def $(COMPACT_REVIEW_POWE
 compact_ir_bumps = $(COMPACT_BUILD)/reports/bumps.txt flow/bfx_top_compact.cfg.tcl
 
 $(COMPACT_REVIEW)/ir/report.txt: ir_bumps_bfx_top = $(compact_ir_bumps)
-$(COMPACT_REVIEW)/ir/report.txt: $(COMPACT_REVIEW)/ir/power.tsv $(COMPACT_BUILD)/place.def $(IR_SCRIPTS)
+$(COMPACT_REVIEW)/ir/report.txt: $(COMPACT_REVIEW)/ir/power.tsv $(COMPACT_BUILD)/place.def $(IR_SCRIPTS) \
+                                 $(IR_DIR)/bfx_carrier/VDD.csv
 	$(call ir_analysis,bfx_top,$(COMPACT_BUILD)/place.def,$<,$(COMPACT_REVIEW)/ir)
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(COMPACT_REVIEW)/ir \
 	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(COMPACT_REVIEW)/ir \
-	  --report $@ > $(COMPACT_REVIEW)/ir/verdict.log 2>&1 || true
-	cat $@
+	  --report $@ > $(COMPACT_REVIEW)/ir/verdict.log 2>&1; \
+	  status=$$?; cat $(COMPACT_REVIEW)/ir/verdict.log; test $$status -eq 0 || { rm -f $@; exit 1; }
 
 $(COMPACT_REVIEW)/paths.txt: $(COMPACT_BUILD)/place.odb flow/place_review.tcl
 	mkdir -p $(COMPACT_REVIEW)
