@@ -23,7 +23,9 @@ the patched RTL, through the whole top flow on an outline of 375 by 230 um
 writes its views, listed in the integration notes, section 8.
 
 The sign-off command ended SIGNOFF PASS on ``bfx_top_compact`` (run 14, 29
-checks, and the record of its figures). Every own check of the compact
+checks, and the record of its figures), and ``signoff run --release``
+passed on it. One ``make signoff`` from a clean checkout of commit c96a9d8
+built all three releases and rebuilt this layout to the byte (run 15). Every own check of the compact
 layout passed: flat timing of both levels in func, shift, mbist and
 capture at SS and FF, the clock tree across both levels, the clock-path
 slew at every pin of every clock tree at each corner and mode, SLVT share,

@@ -33,6 +33,10 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 12   bfx_top_eco      715616e   sign-off    +26.2       0           +15.3  0         0    100,000 die
 13   bfx_top_compact  b81421f   placement   +54.8       0           -      12        -    86,250 die
 14   bfx_top_compact  05a4565   sign-off    +32.8       0           +9.7   20        0    86,250 die
+15   bfx_carrier      c96a9d8   sign-off    +17.7       0           +12.4  0         0    13,368 die
+15   bfx_top          c96a9d8   sign-off    +26.2       0           +15.3  0         0    100,000 die
+15   bfx_top_eco      c96a9d8   sign-off    +26.2       0           +15.3  0         0    100,000 die
+15   bfx_top_compact  c96a9d8   sign-off    +32.8       0           +9.7   20        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -40,7 +44,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``05_top_signoff.rst``, ``06_partition_signoff.rst``,
 ``07_top_signoff.rst``, ``08_top_grid.rst``, ``09_signoff.rst``,
 ``10_egress_budget.rst``, ``11_eco.rst``, ``12_release_1_1.rst``,
-``13_compact_placement.rst`` and ``14_compact_signoff.rst``. Runs 04
+``13_compact_placement.rst``, ``14_compact_signoff.rst`` and
+``15_release_2_0.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the po    wer and IR checks on the layout of run 07, and solved
@@ -51,4 +56,5 @@ on the top of release 1.0. Run 12 is one clean ``make signoff`` of release
 1.1, which rebuilt the layouts of runs 09 and 11 to the byte. Run 13
 judged the compact top of release 2.0 at placement, and run 14 signed it
 off. Its overflow is that of global routing, which detailed routing
-cleared.
+cleared. Run 15 is one clean ``make signoff`` of the three releases, which
+rebuilt the layouts of runs 09, 11 and 14 to the byte.
