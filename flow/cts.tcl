@@ -328,6 +328,27 @@ foreach {iterm root} $macro_pins {
   if {$best eq ""} {
     error "no leaf of [$root getName] for [[$iterm getInst] getName]"
   }
+
+  # Where the level asks for it, the SRAM takes a leaf of its own, from the
+  # net that drives the nearest leaf. Its buffer stands halfway between that
+  # leaf's driver and the pin, because at the pin, in the core's edge row
+  # beside the SRAM, it alone dropped 6 mV.
+  if {[info exists clock_macro_own_leaf]} {
+    foreach leaf_iterm [$nearest getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set leaf_driver [$leaf_iterm getInst]
+        lassign [$leaf_iterm getAvgXY] found driver_x driver_y
+      }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    set own [odb::dbNet_create $block clock_macro_leaf_[[$iterm getInst] getName]]
+    add_buffer $block [[ord::get_db] findMaster $clock_macro_driver] \
+      clock_macro_buffer_[[$iterm getInst] getName] $parent $own \
+      [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $iterm connect $own
+    puts "clock tree: [[$iterm getInst] getName]/$clock_macro_pin on a leaf of its own from [$parent getName]"
+    continue
+  }
   $iterm connect $nearest
   puts [format "clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
     $clock_macro_pin [$nearest getName] [microns $best]]
@@ -443,19 +464,98 @@ report_clock_tree cts_tree
 # the top's registers, and the paths between them are timed as one domain.
 # Delay buffers go in front of that multiplexer's test input until the two
 # arrive together. Both share the trunk, so its estimate cancels.
+#
+# Where the level asks for it, the front end is balanced against its
+# neighbours in the scan chains instead of the mean of all the core's
+# registers. Those links are the paths between the two in shift mode, and
+# the tree clocks the registers beside the front end well ahead of that
+# mean. The chain then stops at the count that leaves the smallest gap.
+proc chain_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc chain_neighbours {block names} {
+  set neighbours {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {![chain_flop $inst]} {
+      continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [chain_flop $driver]} {
+        break
+      }
+      set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    if {$driver ne "" && [chain_flop $driver]} {
+      lappend neighbours [$driver getName]
+    }
+    set queue [list [[$inst findITerm QN] getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[chain_flop $load] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend neighbours [$load getName]
+        } elseif {[string match BUF* [[$load getMaster] getName]] || [string match INV* [[$load getMaster] getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique [lmap name $neighbours {expr {$name in $names ? [continue] : $name}}]]
+}
+
 if {[info exists clock_test_mux]} {
   set front_pins [all_registers -rise_clock [get_clocks $clock_test_front] -edge_triggered -clock_pins]
+  set reference_pins $register_pins
+  if {[info exists clock_test_chain_reference]} {
+    set front_names [lmap pin $front_pins {get_full_name [$pin instance]}]
+    set core_pins [dict create]
+    foreach pin $register_pins {
+      dict set core_pins [get_full_name [$pin instance]] $pin
+    }
+    set reference_pins {}
+    foreach name [chain_neighbours $block $front_names] {
+      if {[dict exists $core_pins $name]} {
+        lappend reference_pins [dict get $core_pins $name]
+      }
+    }
+    puts "clock test balance: [llength $reference_pins] chain neighbours on the core clock of\
+ [llength $front_pins] front end registers"
+  }
   set delay_master [[ord::get_db] findMaster $clock_test_delay_buffer]
   set added 0
   set step 0.0
   for {set round 0} {$round <= $clock_balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set core  [lindex [arrival_figures $register_pins ss $clock_test_clock] 2]
+    set core  [lindex [arrival_figures $reference_pins ss $clock_test_clock] 2]
     set front [lindex [arrival_figures $front_pins ss $clock_test_clock] 2]
     set gap [expr {$core - $front}]
     puts [format "clock test balance: round %d, %d buffers, core %.1f ps, front end %.1f ps" \
       $round $added $core $front]
     if {$gap <= $clock_balance_tolerance || $round == $clock_balance_rounds} {
+      break
+    }
+    if {[info exists clock_test_chain_reference] && $round > 0
+        && abs($gap - ($first_gap - $gap) / $added) >= abs($gap)} {
       break
     }
     if {$round == 0} {

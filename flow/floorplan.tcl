@@ -233,6 +233,25 @@ if {[llength $unplaced]} {
 
 place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -corner_avoidance 2
 
+# ---------------------------------------------------------------- placement density
+
+# Where a level asks for it, global placement is thinned in boxes of its
+# own, given with their largest density in percent. The placement stage
+# takes them out again ahead of legalization.
+if {[info exists partial_blockages]} {
+  foreach {x0 y0 x1 y1 density} $partial_blockages {
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setMaxDensity $density
+  }
+}
+
+# ---------------------------------------------------------------- spare cells
+
+# The outline above is sized without them.
+if {[info exists spare_cells]} {
+  source flow/spares.tcl
+}
+
 # ---------------------------------------------------------------- results
 
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
@@ -242,6 +261,18 @@ puts $report [format "core             %8.3f x %8.3f um" $core_width $core_heigh
 puts $report [format "cell area        %10.1f um2" $cell_area]
 puts $report [format "macro area       %10.1f um2" $macro_area]
 puts $report [format "utilization      %10.1f %%" [expr {100 * $utilization}]]
+if {[info exists spare_cells]} {
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  puts $report [format "spare area       %10.1f um2" $spare_area]
+  puts $report [format "with spares      %10.1f %%" \
+    [expr {100 * ($cell_area + $macro_area + $spare_area) / ($core_width * $core_height)}]]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

@@ -10,7 +10,35 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ---------------------------------------------------------------- placement
 
+# Where a level asks for it, the cells that the first placement put in a
+# crowded box are padded by some sites on both sides, so that the placement
+# below spreads them.
+if {[info exists padding_boxes]} {
+  foreach {x0 y0 x1 y1 sites} $padding_boxes {
+    set padded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [dbu $x0] && $x < [dbu $x1] && $y >= [dbu $y0] && $y < [dbu $y1]} {
+        lappend padded [$inst getName]
+      }
+    }
+    set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+    puts "placement: [llength $padded] cells padded by $sites sites in ($x0, $y0) to ($x1, $y1)"
+  }
+}
+
 global_placement -timing_driven -incremental -density $place_density
+
+# The partial blockages served global placement only. The taps under them
+# would fail the legalizer's check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # ---------------------------------------------------------------- repair
 

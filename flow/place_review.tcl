@@ -12,12 +12,19 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------- path groups
 
 # worst path of each group, with its count of endpoints
-set groups [list \
-  fifo_read       [list -from [get_cells -hierarchical *u_fifo_sram.u_macro]] \
-  fifo_to_carrier [list -to [get_pins u_carrier*/tone_*]] \
-  carrier_egress  [list -from [get_pins {u_carrier*/out0_* u_carrier*/out1_*}]] \
-  egress_ports    [list -to [get_ports eg*]] \
-  ingress_ports   [list -from [get_ports ing*]]]
+if {$design eq "bfx_carrier"} {
+  set groups [list \
+    tone_inputs     [list -from [get_ports tone_*]] \
+    fifo_outputs    [list -to [get_ports {out0_* out1_*}]] \
+    registers       [list -from [all_registers] -to [all_registers]]]
+} else {
+  set groups [list \
+    fifo_read       [list -from [get_cells -hierarchical *u_fifo_sram.u_macro]] \
+    fifo_to_carrier [list -to [get_pins u_carrier*/tone_*]] \
+    carrier_egress  [list -from [get_pins {u_carrier*/out0_* u_carrier*/out1_*}]] \
+    egress_ports    [list -to [get_ports eg*]] \
+    ingress_ports   [list -from [get_ports ing*]]]
+}
 
 set report [open $review/paths.txt w]
 puts $report [format "%-16s %9s %9s  %-44s %s" group slack_ps paths start end]

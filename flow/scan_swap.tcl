@@ -58,6 +58,10 @@ foreach inst [$block getInsts] {
     lappend kept "$name ([dict get $excluded [plain_name $name]])"
     continue
   }
+  if {[info exists spare_cells] && [string match spare_* $name]} {
+    lappend kept "$name (spare)"
+    continue
+  }
   if {[excluded_by_name [plain_name $name] $scan_exclude_names]} {
     lappend kept "$name (synchronizer)"
     continue
