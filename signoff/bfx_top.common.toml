@@ -51,13 +51,6 @@ model = ["tb/macros/bfx_sram_model.sv", "tb/macros/fakeram_256x128.sv"]
 name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
-# the partition, hardened and placed four times, by its routed views
-[[macro]]
-name = "bfx_carrier"
-lef  = "build/bfx_carrier/views/bfx_carrier.lef"
-gds  = "build/bfx_carrier/final.gds"
-lib  = { slow = "build/bfx_carrier/views/bfx_carrier_ss.lib", typical = "build/bfx_carrier/views/bfx_carrier_tt.lib", fast = "build/bfx_carrier/views/bfx_carrier_ff.lib" }
-
 # ---------------------------------------------------------------- power
 
 # The workload run loads its tables first, so the window starts once all

@@ -1,6 +1,6 @@
 # vinita-bfx top level: sign-off configuration
 
-include = ["signoff/bfx_top.limits.toml", "signoff/bfx_top.common.toml", "signoff/bfx_top.modes.toml",
+include = ["signoff/bfx_top.limits.toml", "signoff/bfx_top.common.toml", "signoff/bfx_top.partition.toml", "signoff/bfx_top.modes.toml",
            "signoff/bfx_top.bumps.toml"]
 design  = "design.json"
 

@@ -3,8 +3,8 @@
 # The function is release 1.1's, so the design description, the patched
 # sources and the crossings are those of the ECO top.
 include = ["signoff/bfx_top.limits.toml", "signoff/bfx_top_compact.limits.toml",
-           "signoff/bfx_top.common.toml", "signoff/bfx_top_compact.bumps.toml",
-           "signoff/bfx_top_eco.crossings.toml"]
+           "signoff/bfx_top.common.toml", "signoff/bfx_top.partition.toml",
+           "signoff/bfx_top_compact.bumps.toml", "signoff/bfx_top_eco.crossings.toml"]
 design  = "designs/bfx_top_compact.json"
 
 # ---------------------------------------------------------------- files

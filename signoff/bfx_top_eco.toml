@@ -2,7 +2,7 @@
 
 # The frozen table lists every release cell that the ECO removed, so it is
 # generated from the ECO's cell report, and make checks it against that.
-include = ["signoff/bfx_top.limits.toml", "signoff/bfx_top.common.toml", "signoff/bfx_top.modes.toml",
+include = ["signoff/bfx_top.limits.toml", "signoff/bfx_top.common.toml", "signoff/bfx_top.partition.toml", "signoff/bfx_top.modes.toml",
            "signoff/bfx_top.bumps.toml", "signoff/bfx_top_eco.crossings.toml",
            "signoff/bfx_top_eco.frozen.toml"]
 design  = "eco/bfx_top_eco.json"
