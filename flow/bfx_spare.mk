@@ -67,16 +67,18 @@ signoff-level-bfx_top_spare: eco-sources
 
 # ---------------------------------------------------------------- pictures
 
-# placed and routed pictures with the islands marked
-$(BUILD)/%/place_spares.png: $(BUILD)/%/place.def flow/spare_picture.tcl
-	$(call layout_env,$*) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init -no_splash flow/spare_picture.tcl > $(BUILD)/$*/logs/place_spares.log 2>&1 \
-	  || (tail -20 $(BUILD)/$*/logs/place_spares.log; exit 1)
+# Placed and routed pictures with the islands marked in red, drawn from
+# the DEF with every cell at its size, since the grid hides them in a
+# layout picture. The top's corner box is outlined.
+spare_boxes = $(foreach box,$(shell sed -n 's/^set corner_box *{\(.*\)}/\1/p' flow/$(1).cfg.tcl),$(box))
+spare_map   = $(PYTHON) flow/spare_map.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$(2)) \
+                $(if $(call spare_boxes,$(2)),--box $(call spare_boxes,$(2))) --output $(3)
 
-$(BUILD)/%/route_spares.png: $(BUILD)/%/route.def flow/spare_picture.tcl
-	$(call layout_env,$*) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init -no_splash flow/spare_picture.tcl > $(BUILD)/$*/logs/route_spares.log 2>&1 \
-	  || (tail -20 $(BUILD)/$*/logs/route_spares.log; exit 1)
+$(BUILD)/%/place_spares.png: $(BUILD)/%/place.def flow/spare_map.py
+	$(call spare_map,$<,$*,$@)
+
+$(BUILD)/%/route_spares.png: $(BUILD)/%/route.def flow/spare_map.py
+	$(call spare_map,$<,$*,$@)
 
 spare-pictures: $(foreach level,$(SPARE_CARRIER) $(SPARE_TOP),$(level)/place_spares.png $(level)/route_spares.png \
                   $(level)/route.png)

@@ -36,7 +36,11 @@ set spare_lines {
   lower   199.8   22.0  199.8  118.0   3
   upper   199.8  125.0  199.8  220.7   3
 }
-set spare_keep_out      [list $corner_box]
+# The channel cross holds the trunk's last repeater and the roots of the
+# branches and of the register tree. An island there pushed the repeater
+# 29 um up the channel, so the cross is kept free as well.
+set cross_box           {193.0 115.0 207.0 128.0}
+set spare_keep_out      [list $corner_box $cross_box]
 set spare_distance      25.0
 
 # Spare flops take the core clock after its multiplexer, the two islands

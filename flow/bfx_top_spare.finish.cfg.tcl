@@ -4,6 +4,19 @@
 
 source flow/bfx_top_compact.finish.cfg.tcl
 
+# ---------------------------------------------------------------- clock tree
+
+# The spare flops in the channels and the north strip stand where the
+# compact top has no registers. As sinks of their own they drew the
+# register tree across the die, with wires of up to 120 um between its
+# levels that read up to 88 ps at SS, and a limit on those wires added
+# 100 ps of insertion. They join the nearest leaves of their clocks instead,
+# and islands more than 15 um from a leaf's driver take a buffer of their
+# own beside it.
+set clock_spares_on_leaves 1
+set clock_spare_reach      15.0
+set clock_spare_driver     BUFx8_ASAP7_75t_L
+
 # ---------------------------------------------------------------- test clock
 
 # In release 2.0 the front end's registers took the test clock 11 ps after

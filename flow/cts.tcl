@@ -34,6 +34,26 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [expr {[llength $macro_pins] / 2}] SRAM clock pins taken off the tree"
 
+# Where the level asks for it, the spare flops' clock pins are taken off as
+# well and joined to the nearest leaf of their own clock afterwards. As
+# sinks of their own they drew the top's register tree across the channels
+# and the north strip, with wires that broke the clock-path slew limit.
+set spare_pins {}
+if {[info exists clock_spares_on_leaves]} {
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend spare_pins $iterm $net
+      $iterm disconnect
+    }
+  }
+  puts "clock tree: [expr {[llength $spare_pins] / 2}] spare flop clock pins taken off the tree"
+}
+
 # ---------------------------------------------------------------- trunk
 
 # At the top, the core clock leaves its multiplexer beside the corner pin and
@@ -330,21 +350,24 @@ foreach {iterm root} $macro_pins {
   }
 
   # Where the level asks for it, the SRAM takes a leaf of its own, from the
-  # net that drives the nearest leaf. Its buffer stands halfway between that
-  # leaf's driver and the pin, because at the pin, in the core's edge row
-  # beside the SRAM, it alone dropped 6 mV.
+  # net that drives the nearest leaf. Its buffer stands beside the driver of
+  # that net, inside the logic: beside the phasor SRAMs, in the core's edge
+  # rows, the two buffers and the leaf's own driver dropped 7 mV together.
   if {[info exists clock_macro_own_leaf]} {
     foreach leaf_iterm [$nearest getITerms] {
       if {[$leaf_iterm isOutputSignal]} {
         set leaf_driver [$leaf_iterm getInst]
-        lassign [$leaf_iterm getAvgXY] found driver_x driver_y
       }
     }
     set parent [[$leaf_driver findITerm A] getNet]
+    foreach parent_iterm [$parent getITerms] {
+      if {[$parent_iterm isOutputSignal]} {
+        lassign [$parent_iterm getAvgXY] found driver_x driver_y
+      }
+    }
     set own [odb::dbNet_create $block clock_macro_leaf_[[$iterm getInst] getName]]
     add_buffer $block [[ord::get_db] findMaster $clock_macro_driver] \
-      clock_macro_buffer_[[$iterm getInst] getName] $parent $own \
-      [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+      clock_macro_buffer_[[$iterm getInst] getName] $parent $own $driver_x $driver_y
     $iterm connect $own
     puts "clock tree: [[$iterm getInst] getName]/$clock_macro_pin on a leaf of its own from [$parent getName]"
     continue
@@ -362,6 +385,70 @@ foreach {iterm root} $macro_pins {
       }
     }
   }
+}
+
+# ---------------------------------------------------------------- spare flops onto the leaves
+
+# An island's flops join the nearest leaf of their clock. Where that leaf's
+# driver stands farther from the island than the level's reach (the
+# channels), they take a buffer of their own beside that driver instead, so
+# that the leaf carries no long wire and the flops still arrive with its
+# registers.
+set islands {}
+foreach {iterm root} $spare_pins {
+  set name [[$iterm getInst] getName]
+  regexp {^(spare_[^_]+)_} $name -> island
+  dict lappend islands [list $island [$root getName]] $iterm
+}
+dict for {key iterms} $islands {
+  lassign $key island root_name
+  set root [$block findNet $root_name]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root leaf_x leaf_y
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $net
+      set nearest_x $leaf_x
+      set nearest_y $leaf_y
+    }
+  }
+  if {$best eq ""} {
+    foreach iterm $iterms {
+      $iterm connect $root
+    }
+    puts "clock tree: $island back on $root_name, which has no leaf"
+    continue
+  }
+  if {$best <= [dbu $clock_spare_reach]} {
+    foreach iterm $iterms {
+      $iterm connect $nearest
+    }
+    continue
+  }
+  set own [odb::dbNet_create $block clock_${island}_leaf]
+  add_buffer $block [[ord::get_db] findMaster $clock_spare_driver] clock_${island}_buffer \
+    $nearest $own $nearest_x $nearest_y
+  foreach iterm $iterms {
+    $iterm connect $own
+  }
+  puts [format "clock tree: %s on a buffer of its own from %s, %.1f um away" $island [$nearest getName] [microns $best]]
+}
+if {[llength $spare_pins]} {
+  puts "clock tree: [expr {[llength $spare_pins] / 2}] spare flops on the leaves of their clocks"
 }
 
 # ---------------------------------------------------------------- constraints behind the tree
@@ -469,7 +556,9 @@ report_clock_tree cts_tree
 # neighbours in the scan chains instead of the mean of all the core's
 # registers. Those links are the paths between the two in shift mode, and
 # the tree clocks the registers beside the front end well ahead of that
-# mean. The chain then stops at the count that leaves the smallest gap.
+# mean. The chain then stops before the front end would be clocked after
+# them, since the links into the front end hold the least margin and
+# routing moves the front end later still.
 proc chain_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
@@ -554,8 +643,7 @@ if {[info exists clock_test_mux]} {
     if {$gap <= $clock_balance_tolerance || $round == $clock_balance_rounds} {
       break
     }
-    if {[info exists clock_test_chain_reference] && $round > 0
-        && abs($gap - ($first_gap - $gap) / $added) >= abs($gap)} {
+    if {[info exists clock_test_chain_reference] && $round > 0 && $gap < ($first_gap - $gap) / $added} {
       break
     }
     if {$round == 0} {
