@@ -81,13 +81,15 @@ bfx_top_CLOCKS        := clk reg_clk tck scan_clk
 # views of the routed partition, on which the top is laid out; abstract
 # takes those of the placed partition instead, for an early start
 BLOCK_VIEWS ?= views
-block_lefs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block).lef)
-block_libs  = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_ss.lib)
-block_gds   = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/final.gds)
+# A level may take its partition from a level of another name.
+block_dir   = $(BUILD)/$(or $($(1)_BLOCK_LEVEL),$(2))
+block_lefs  = $(foreach block,$($(1)_BLOCKS),$(call block_dir,$(1),$(block))/$(BLOCK_VIEWS)/$(block).lef)
+block_libs  = $(foreach block,$($(1)_BLOCKS),$(call block_dir,$(1),$(block))/$(BLOCK_VIEWS)/$(block)_ss.lib)
+block_gds   = $(foreach block,$($(1)_BLOCKS),$(call block_dir,$(1),$(block))/final.gds)
 
 # the placed partition's abstract has a slow view only, which then stands in
 # at the fast corner too
-block_fast_libs = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_$(if $(filter views,$(BLOCK_VIEWS)),ff,ss).lib)
+block_fast_libs = $(foreach block,$($(1)_BLOCKS),$(call block_dir,$(1),$(block))/$(BLOCK_VIEWS)/$(block)_$(if $(filter views,$(BLOCK_VIEWS)),ff,ss).lib)
 
 # A level is laid out from the design of its own name, unless it names
 # another (the compact top is bfx_top on another outline).
@@ -321,6 +323,9 @@ include eco/layout.mk
 include eco/checks.mk
 include flow/bfx_top_compact.mk
 include checks/bfx_top_compact.mk
+include flow/bfx_spare.mk
+include checks/spare_check.mk
+include checks/bfx_spare.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
@@ -352,7 +357,8 @@ $(BUILD)/bfx_top/reports/bumps.txt $(BUILD)/bfx_top/reports/bump_fingers.txt: $(
 # check passing let the target pass.
 SIGNOFF_STEPS := layout level-bfx_carrier level-bfx_top own own-cases \
                  eco level-bfx_top_eco eco-own eco-own-cases \
-                 compact level-bfx_top_compact compact-own compact-own-cases
+                 compact level-bfx_top_compact compact-own compact-own-cases \
+                 spare level-bfx_carrier_spare level-bfx_top_spare spare-own spare-own-cases
 
 signoff:
 	@passed=0; failed=0; \
@@ -401,11 +407,19 @@ signoff-compact-own: own-compact
 
 signoff-compact-own-cases: own-compact-cases check-floorplan-compact-case
 
+# both levels of release 2.1 with their spare islands, from release 1.1's
+# netlists to GDS, with their pictures and placement review
+signoff-spare: spare spare-pictures spare-place-review
+
+signoff-spare-own: own-spare spare-check
+
+signoff-spare-own-cases: own-spare-cases spare-check-cases
+
 # ---------------------------------------------------------------- continuous integration
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them, so that a partial failure still shows what else passed.
-CI_STEPS := model lock function-carrier function-top function-top_eco flow compact
+CI_STEPS := model lock function-carrier function-top function-top_eco flow compact spare
 
 ci:
 	@passed=0; failed=0; \
@@ -447,5 +461,13 @@ ci-compact: eco-sources $(COMPACT_BUILD)/synth.v
 	$(SIGNOFF) run signoff/bfx_top_compact.toml --early $(COMPACT_BUILD)/synth.v \
 	  --out $(BUILD)/signoff/ci_compact_early
 
+# release 2.1: the partition with its islands on its placed layout, and the
+# top's constraints on its synthesized netlist
+ci-spare: eco-sources $(SPARE_CARRIER)/place.def $(SPARE_TOP)/synth.v
+	$(SIGNOFF) run signoff/bfx_carrier_spare.toml --early $(SPARE_CARRIER)/place.def \
+	  --out $(BUILD)/signoff/ci_carrier_spare_early
+	$(SIGNOFF) run signoff/bfx_top_spare.toml --early $(SPARE_TOP)/synth.v \
+	  --out $(BUILD)/signoff/ci_top_spare_early
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bfx_top_compact)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bfx_top_compact bfx_carrier_spare bfx_top_spare)

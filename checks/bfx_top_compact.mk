@@ -20,7 +20,7 @@ COMPACT_TOP_RUN = $(BUILD)/signoff/bfx_top_compact
 compact_timing_settings   = TIMING_TOP=$(COMPACT_BUILD) TIMING_DIR=$(COMPACT_OWN)/timing \
                             TIMING_LEVEL=bfx_top_compact
 
-compact_ir_settings       = IR_DIR=$(COMPACT_OWN)/ir IR_TOP_RUN=$(COMPACT_TOP_RUN) \
+compact_ir_settings       = IR_DIR=$(COMPACT_OWN)/ir IR_TOP_RUN=$(COMPACT_TOP_RUN) IR_TOP_LEVEL=bfx_top_compact \
                             ir_def_bfx_top=$(COMPACT_BUILD)/final.def ir_bumps_bfx_top="$(compact_ir_bumps)"
 
 # The netlist simulations are those of the ECO top, which has the same

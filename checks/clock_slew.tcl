@@ -119,5 +119,22 @@ if {[dict size $slew_limits]} {
   verdict $slew_report clock_slew [expr {[llength $records] > 0}] \
     "$corner $mode: no -clock_path limit is set, worst $worst"
 }
+
+# Where the tree was built to a limit of its own, every clock of the mode
+# must carry at least that limit, so that a limit lost from the constraints
+# fails instead of passing unmeasured.
+if {[info exists ::env(CLOCK_SLEW_REQUIRED_PS)]} {
+  set required $::env(CLOCK_SLEW_REQUIRED_PS)
+  set clock_names [lmap clock [all_clocks] { get_name $clock }]
+  set without {}
+  foreach clock_name $clock_names {
+    if {![dict exists $slew_limits $clock_name] || [dict get $slew_limits $clock_name] > $required} {
+      lappend without $clock_name
+    }
+  }
+  verdict $slew_report clock_slew_limit [expr {[llength $clock_names] > 0 && ![llength $without]}] \
+    "$corner $mode: [llength $clock_names] clocks ([join $clock_names ,]),\
+ without a -clock_path limit of $required ps or less: [expr {[llength $without] ? [join $without ,] : {none}}]"
+}
 puts $slew_report "$passed passed, $failed failed"
 close $slew_report

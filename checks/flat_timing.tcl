@@ -8,7 +8,6 @@ set reports $::env(REPORT_DIR)
 set checks  [file dirname [info script]]
 file mkdir $reports
 
-set summary [open $reports/flat_${corner}_${mode}.txt w]
 set passed 0
 set failed 0
 
@@ -33,36 +32,22 @@ foreach lib [concat $::env(CORNER_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 }
 set macro_names [lmap lib $::env(MACRO_LIB_FILES) { file rootname [file tail $lib] }]
 
-read_verilog $::env(BLOCK_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design $::env(DESIGN)
-
-# ---------------------------------------------------------------- parasitics
-
-set block  $::env(BLOCK)
-set copies [lmap cell [get_cells -filter "ref_name == $block" *] { get_full_name $cell }]
-if {![llength $copies]} {
-  error "no instance of $block in $::env(DESIGN)"
-}
-
-read_spef $::env(TOP_SPEF)
-foreach copy $copies {
-  read_spef -path $copy $::env(BLOCK_SPEF)
-}
+# ---------------------------------------------------------------- parasitics and slew limits
 
 # Drivers without parasitics are harmless only where nothing loads them,
 # such as the unused outputs of full adders.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unannotated {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} continue
-  set pin [get_pins $name]
-  if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} {
-    lappend unannotated $name
+proc loaded_unannotated {} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set unannotated {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins $name]
+    if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} {
+      lappend unannotated $name
+    }
   }
+  return $unannotated
 }
-
-# ---------------------------------------------------------------- constraints
 
 # Every clock-path slew limit that the constraints set is kept as it is
 # applied, sourced files included, for the clock slew check.
@@ -76,6 +61,49 @@ proc set_max_transition {args} {
   }
   uplevel 1 [list set_max_transition_applied {*}$args]
 }
+
+# ---------------------------------------------------------------- partition alone
+
+# A partition's own clock trees are held to the limit of its own
+# constraints, with its own parasitics and without the top. Only the clock
+# slew check runs, and the session ends after it.
+if {[info exists ::env(TIMING_SCOPE)] && $::env(TIMING_SCOPE) eq "partition"} {
+  read_verilog $::env(BLOCK_NETLIST)
+  link_design $::env(BLOCK)
+  read_spef $::env(BLOCK_SPEF)
+  set unannotated [loaded_unannotated]
+  if {[llength $unannotated]} {
+    error "[llength $unannotated] loaded drivers without parasitics: [lrange $unannotated 0 4]"
+  }
+
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  source $checks/clock_slew.tcl
+  exit
+}
+
+# ---------------------------------------------------------------- both levels
+
+set summary [open $reports/flat_${corner}_${mode}.txt w]
+
+read_verilog $::env(BLOCK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design $::env(DESIGN)
+
+set block  $::env(BLOCK)
+set copies [lmap cell [get_cells -filter "ref_name == $block" *] { get_full_name $cell }]
+if {![llength $copies]} {
+  error "no instance of $block in $::env(DESIGN)"
+}
+
+read_spef $::env(TOP_SPEF)
+foreach copy $copies {
+  read_spef -path $copy $::env(BLOCK_SPEF)
+}
+set unannotated [loaded_unannotated]
+
+# ---------------------------------------------------------------- constraints
 
 # Port budgets follow the mean arrival of the built tree, which here counts
 # the registers of every partition copy as well as the top's own.

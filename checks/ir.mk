@@ -14,13 +14,27 @@ IR_SUPPLY_V    := 0.63
 IR_CARRIER_RUN ?= $(BUILD)/signoff/bfx_carrier
 IR_TOP_RUN     ?= $(BUILD)/signoff/bfx_top
 
+# the levels that were laid out, which can differ from the designs' names;
+# maps and verdict lines are titled with them
+IR_CARRIER_LEVEL ?= bfx_carrier
+IR_TOP_LEVEL     ?= bfx_top
+
+ir_title_bfx_carrier = $(IR_CARRIER_LEVEL)
+ir_title_bfx_top     = $(IR_TOP_LEVEL)
+
+# A verdict is given the titles that differ from the names: $(1) the
+# designs that it judges. The options come with a leading space.
+ir_title_options = $(strip $(foreach design,$(1),\
+                     $(if $(filter-out $(design),$(ir_title_$(design))),--title $(design)=$(ir_title_$(design)))))
+ir_titles        = $(if $(call ir_title_options,$(1)), $(call ir_title_options,$(1)))
+
 IR_SCRIPTS     := checks/ir_drop.tcl checks/ir_report.py checks/ir_map.py
 IR_LIMITS      := signoff/bfx_carrier.limits.toml signoff/bfx_top.limits.toml
 
 # The analysis runs in OpenROAD on the final DEF. The layout tool's own
 # solver put an SRAM's whole current on one node (6.8 mV of drop there
 # against 0.5 mV at cells 6 um away) and so cannot judge the grid.
-ir_blocks_bfx_top := $(call block_lefs,bfx_top)
+ir_blocks_bfx_top = $(call block_lefs,$(IR_TOP_LEVEL))
 
 # ---------------------------------------------------------------- power
 
@@ -77,7 +91,7 @@ IR_RESULTS := $(foreach level,bfx_carrier bfx_top,$(addprefix $(IR_DIR)/$(level)
 $(IR_DIR)/ir.pass: $(IR_RESULTS) $(IR_SCRIPTS) $(IR_LIMITS)
 	rm -f $@
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(IR_DIR) \
-	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(IR_DIR)/bfx_top \
+	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(IR_DIR)/bfx_top$(call ir_titles,bfx_carrier bfx_top) \
 	  --report $(IR_DIR)/report.txt > $(IR_DIR)/verdict.log 2>&1; \
 	  status=$$?; cat $(IR_DIR)/verdict.log; test $$status -eq 0
 	tail -1 $(IR_DIR)/report.txt > $@
@@ -92,28 +106,30 @@ own-ir: $(IR_DIR)/ir.pass
 # lost, on its bumps. A crash does not count as a refusal.
 IR_CASES := $(IR_DIR)/cases
 
-# the top whose east bumps are lost: the release's, or another level's
-IR_CASE_TOP ?= $(BUILD)/bfx_top/final.odb
+# the partition whose straps are cut and the top whose east bumps are lost:
+# the release's, or those of another level
+IR_CASE_CARRIER ?= $(BUILD)/bfx_carrier/final.odb
+IR_CASE_TOP     ?= $(BUILD)/bfx_top/final.odb
 
 own-ir-cases: PNR_THREADS = $(IR_THREADS)
 own-ir-cases: $(IR_DIR)/bfx_carrier/power.tsv $(IR_DIR)/bfx_top/power.tsv $(IR_DIR)/bfx_carrier/VDD.csv
 	mkdir -p $(IR_CASES)/strap $(IR_CASES)/bumps
-	CASE_INPUT=$(BUILD)/bfx_carrier/final.odb CASE_OUTPUT=$(IR_CASES)/strap/final.def \
+	CASE_INPUT=$(IR_CASE_CARRIER) CASE_OUTPUT=$(IR_CASES)/strap/final.def \
 	  $(call pnr_run,tests/cases/ir_strap/cut_strap.tcl,$(IR_CASES)/strap/cut.log) > /dev/null 2>&1 \
 	  || (tail -20 $(IR_CASES)/strap/cut.log; exit 1)
 	$(call ir_analysis,bfx_carrier,$(IR_CASES)/strap/final.def,$(IR_DIR)/bfx_carrier/power.tsv,$(IR_CASES)/strap)
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(IR_CASES)/strap \
-	  --level bfx_carrier=$(IR_CASES)/strap --report $(IR_CASES)/strap/report.txt > /dev/null 2>&1; \
+	  --level bfx_carrier=$(IR_CASES)/strap$(call ir_titles,bfx_carrier) --report $(IR_CASES)/strap/report.txt > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(IR_CASES)/strap/report.txt; test $$status -eq 1
-	grep -q "^FAIL drop/bfx_carrier/VDD " $(IR_CASES)/strap/report.txt || { echo "not refused: strap"; exit 1; }
+	grep -q "^FAIL drop/$(IR_CARRIER_LEVEL)/VDD " $(IR_CASES)/strap/report.txt || { echo "not refused: strap"; exit 1; }
 	grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(IR_CASES)/strap/report.txt
 	CASE_INPUT=$(IR_CASE_TOP) CASE_OUTPUT=$(IR_CASES)/bumps/final.def \
 	  $(call pnr_run,tests/cases/ir_bumps/cut_bumps.tcl,$(IR_CASES)/bumps/cut.log) > /dev/null 2>&1 \
 	  || (tail -20 $(IR_CASES)/bumps/cut.log; exit 1)
 	$(call ir_analysis,bfx_top,$(IR_CASES)/bumps/final.def,$(IR_DIR)/bfx_top/power.tsv,$(IR_CASES)/bumps)
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(IR_CASES)/bumps \
-	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(IR_CASES)/bumps \
+	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(IR_CASES)/bumps$(call ir_titles,bfx_carrier bfx_top) \
 	  --report $(IR_CASES)/bumps/report.txt > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(IR_CASES)/bumps/report.txt; test $$status -eq 1
-	grep -q "^FAIL bfx_top/bumps " $(IR_CASES)/bumps/report.txt || { echo "not refused: bumps"; exit 1; }
+	grep -q "^FAIL $(IR_TOP_LEVEL)/bumps " $(IR_CASES)/bumps/report.txt || { echo "not refused: bumps"; exit 1; }
 	grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(IR_CASES)/bumps/report.txt

@@ -112,12 +112,26 @@ def read_level(folder):
     return level
 
 
+# A level is named by its design, whose limits it takes, and titled with
+# the level that was laid out where that differs.
+def read_titles(entries, names):
+    titles = {name: name for name in names}
+    for entry in entries:
+        name, title = entry.split("=", 1)
+        if name not in titles:
+            sys.exit("ir_report.py: a title is given for %s, which is no level of the verdict" % name)
+        titles[name] = title
+    return titles
+
+
 def judge(arguments):
     scale = arguments.scale
     levels = {}
     for entry in arguments.level:
         name, folder = entry.split("=", 1)
         levels[name] = read_level(folder)
+    titles = read_titles(arguments.title, levels)
+    width = max(12, *(len(title) for title in titles.values()))
     share = {name: read_limits(os.path.join(arguments.limits, name + ".limits.toml"))["limits"]["ir_drop_pct"]
              for name in levels}
 
@@ -125,20 +139,20 @@ def judge(arguments):
     lines = []
     for name, level in levels.items():
         figures = level["figures"]
-        lines.append("%-12s power at 1x %.3f mW: cells %.3f mW measured, SRAMs %.3f mW as specified, "
+        lines.append("%-*s power at 1x %.3f mW: cells %.3f mW measured, SRAMs %.3f mW as specified, "
                      "partitions %.3f mW; currents scaled by %g"
-                     % (name, figures["power_mw"], figures["power_measured_mw"], figures["power_macro_mw"],
-                        figures["power_block_mw"], scale))
+                     % (width, titles[name], figures["power_mw"], figures["power_measured_mw"],
+                        figures["power_macro_mw"], figures["power_block_mw"], scale))
 
-    lines.append("%-12s %-4s %9s %9s %8s %9s %8s %9s  %s"
-                 % ("level", "rail", "power_mW", "drop_mV", "drop_%", "at_1x_mV", "at_1x_%", "limit_%",
+    lines.append("%-*s %-4s %9s %9s %8s %9s %8s %9s  %s"
+                 % (width, "level", "rail", "power_mW", "drop_mV", "drop_%", "at_1x_mV", "at_1x_%", "limit_%",
                     "worst at"))
 
     worst = {}
     for name, level in levels.items():
         supply_mv = level["figures"]["supply_v"] * 1e3
         power_mw = level["figures"]["power_mw"] * scale
-        items.extend((name + "/" + item, status, words) for item, status, words in level["items"])
+        items.extend((titles[name] + "/" + item, status, words) for item, status, words in level["items"])
         for rail, data in level["rails"].items():
             index = int(numpy.argmax(data["drop"]))
             drop_mv = float(data["drop"][index])
@@ -148,10 +162,10 @@ def judge(arguments):
             worst[name, rail] = drop_mv
             limit = share[name] * scale
             percent = 100.0 * drop_mv / supply_mv
-            lines.append("%-12s %-4s %9.2f %9.3f %8.3f %9.3f %8.3f %9.3f  %s"
-                         % (name, rail, power_mw, drop_mv, percent, drop_mv / scale, percent / scale, limit,
-                            place))
-            items.append(("drop/%s/%s" % (name, rail), "PASS" if percent <= limit else "FAIL",
+            lines.append("%-*s %-4s %9.2f %9.3f %8.3f %9.3f %8.3f %9.3f  %s"
+                         % (width, titles[name], rail, power_mw, drop_mv, percent, drop_mv / scale,
+                            percent / scale, limit, place))
+            items.append(("drop/%s/%s" % (titles[name], rail), "PASS" if percent <= limit else "FAIL",
                           "%.3f %% at %gx (at most %.2f), %.2f mV at %s"
                           % (percent, scale, limit, drop_mv, place)))
 
@@ -163,11 +177,11 @@ def judge(arguments):
             path = os.path.join(arguments.maps, "%s_%s.png" % (name, rail))
             fed = sum(1 for bump in bumps if bump[3])
             feed = ("FED AT %d BUMPS (SQUARES)" % fed) if bumps else "FED AT ITS SUPPLY PINS"
-            ir_map.draw(path, "%s %s STATIC DROP AT %gx PEAK POWER" % (name.upper(), rail, scale),
+            ir_map.draw(path, "%s %s STATIC DROP AT %gx PEAK POWER" % (titles[name].upper(), rail, scale),
                         "%.1f mW, %.2f V, %s, MACROS AT THEIR WORST PIN" % (power_mw, supply_mv / 1e3, feed),
                         level["die"], (data["x"], data["y"], data["drop"]), blocks, bumps,
                         limit * supply_mv / 100.0, (data["x"][index], data["y"][index], drop_mv, place))
-            lines.append("%-12s %-4s map %s" % (name, rail, path))
+            lines.append("%-*s %-4s map %s" % (width, titles[name], rail, path))
 
     # The top's drop at each partition's pins is the worst of its pin shapes,
     # and the partition's own drop counts from ideal pins. Their sum bounds
@@ -185,11 +199,13 @@ def judge(arguments):
                 instance = max(pins, key=pins.get)
                 combined = pins[instance] + worst[block, rail]
                 percent = 100.0 * combined / supply_mv
-                lines.append("%-12s %-4s pins of %s %.3f mV at %s, combined %.3f mV, %.3f %% (%.3f %% at 1x)"
-                             % (name, rail, block, pins[instance], instance, combined, percent, percent / scale))
+                lines.append("%-*s %-4s pins of %s %.3f mV at %s, combined %.3f mV, %.3f %% (%.3f %% at 1x)"
+                             % (width, titles[name], rail, titles[block], pins[instance], instance, combined,
+                                percent, percent / scale))
                 items.append(("combined/%s" % rail, "PASS" if percent <= limit else "FAIL",
                               "%.3f %% at %gx (at most %.2f): %.2f mV at the pins of %s and %.2f mV inside %s"
-                              % (percent, scale, limit, pins[instance], instance, worst[block, rail], block)))
+                              % (percent, scale, limit, pins[instance], instance, worst[block, rail],
+                                 titles[block])))
 
     passed = sum(1 for _, status, _ in items if status == "PASS")
     failed = len(items) - passed
@@ -249,6 +265,7 @@ def main():
 
     verdict = commands.add_parser("verdict")
     verdict.add_argument("--level", action="append", required=True)
+    verdict.add_argument("--title", action="append", default=[])
     verdict.add_argument("--limits", required=True)
     verdict.add_argument("--scale", type=float, required=True)
     verdict.add_argument("--maps", required=True)

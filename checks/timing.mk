@@ -21,6 +21,11 @@ SLVT_LIMIT_PCT      := 28
 # ASAP7's clock-pin slew limit, shown where the constraints set none
 CLOCK_SLEW_INFO_PS  := 60
 
+# A level whose tree was built to a clock-path slew limit of its own names
+# it here, and every clock of each mode must then carry it.
+TIMING_SLEW_PS         ?=
+TIMING_CARRIER_SLEW_PS ?=
+
 # ---------------------------------------------------------------- mode pins
 
 # Each session checks that its constraints hold these values at the ports
@@ -40,8 +45,11 @@ timing_libs_ff := $(FAST_LIB_FILES)
 TIMING_TOP     ?= $(BUILD)/bfx_top
 TIMING_LEVEL   ?= bfx_top
 
+# the partition's layout, which a release may lay out again
+TIMING_CARRIER ?= $(BUILD)/bfx_carrier
+
 TIMING_LAYOUT  := $(TIMING_TOP)/final.v $(TIMING_TOP)/final.spef \
-                  $(BUILD)/bfx_carrier/final.v $(BUILD)/bfx_carrier/final.spef
+                  $(TIMING_CARRIER)/final.v $(TIMING_CARRIER)/final.spef
 TIMING_SCRIPTS := checks/flat_timing.tcl checks/clock_tree.tcl checks/clock_slew.tcl \
                   $(addprefix constraints/bfx_top.,$(addsuffix .sdc,$(TIMING_MODES)) common.tcl scan.tcl) \
                   $(SIGNOFF_HOME)/sdc.tcl $(if $(filter-out bfx_top,$(TIMING_LEVEL)),$(wildcard constraints/$(TIMING_LEVEL).*))
@@ -53,12 +61,12 @@ timing_env = TIMING_CORNER=$(1) TIMING_MODE=$(2) SDC_FILE=$(3) REPORT_DIR=$(4) \
              MODE_CASE="$(timing_case_$(2))" \
              CORNER_LIB_FILES="$(timing_libs_$(1))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
              DESIGN=bfx_top TOP_NETLIST=$(TIMING_TOP)/final.v TOP_SPEF=$(TIMING_TOP)/final.spef \
-             BLOCK=bfx_carrier BLOCK_NETLIST=$(BUILD)/bfx_carrier/final.v \
-             BLOCK_SPEF=$(BUILD)/bfx_carrier/final.spef \
+             BLOCK=bfx_carrier BLOCK_NETLIST=$(TIMING_CARRIER)/final.v \
+             BLOCK_SPEF=$(TIMING_CARRIER)/final.spef \
              CLOCK_TREE_MODE=func TREE_CLOCK=clk TREE_BLOCK_PIN=clk \
              INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) INSERTION_BUDGET_PS=$(INSERTION_BUDGET_PS) \
              SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_BUDGET_PS=$(SKEW_BUDGET_PS) \
-             CLOCK_SLEW_INFO_PS=$(CLOCK_SLEW_INFO_PS)
+             CLOCK_SLEW_INFO_PS=$(CLOCK_SLEW_INFO_PS)$(if $(TIMING_SLEW_PS), CLOCK_SLEW_REQUIRED_PS=$(TIMING_SLEW_PS))
 
 # one flat session: $(1) corner, $(2) mode, $(3) constraints, $(4) reports, $(5) log
 timing_session = $(call timing_env,$(1),$(2),$(3),$(4)) $(call pnr_run,checks/flat_timing.tcl,$(5)) \
@@ -70,7 +78,7 @@ timing_mode   = $(word 2,$(subst _, ,$(1)))
 $(TIMING_DIR)/flat_%.stamp: FORCE
 	@$(STAMP) $@ $(TIMING_LAYOUT) $(TIMING_SCRIPTS) --word "$(PNR_VERSION)" \
 	  --word "$(timing_libs_$(call timing_corner,$*)) $(MACRO_LIB_FILES)" --word "$(TIMING_LIMITS)" \
-	  --word "$(timing_case_$(call timing_mode,$*))"
+	  --word "$(timing_case_$(call timing_mode,$*))"$(if $(TIMING_SLEW_PS), --word "$(TIMING_SLEW_PS)")
 
 # Each session of the functional mode also writes the clock tree report,
 # and every session its clock slew report.
@@ -101,15 +109,58 @@ $(TIMING_DIR)/clock_slew_%.pass: $(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/fl
 	@rm -f $@
 	@$(call timing_judge,$(foreach mode,$(TIMING_MODES),$(TIMING_DIR)/slew_$*_$(mode).txt))
 
+# ---------------------------------------------------------------- partition alone
+
+# A partition laid out again to a clock-path slew limit of its own
+# constraints is also timed alone, with those constraints and its own
+# parasitics, at every corner and mode, for the slew of its trees.
+TIMING_CARRIER_LEVEL ?=
+TIMING_CARRIER_MODES := func shift mbist
+TIMING_CARRIER_DIR    = $(TIMING_DIR)/$(TIMING_CARRIER_LEVEL)
+
+# environment of a partition session: $(1) corner, $(2) mode, $(3) constraints, $(4) reports
+timing_carrier_env = TIMING_SCOPE=partition TIMING_CORNER=$(1) TIMING_MODE=$(2) SDC_FILE=$(3) REPORT_DIR=$(4) \
+                     CORNER_LIB_FILES="$(timing_libs_$(1))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
+                     BLOCK=bfx_carrier BLOCK_NETLIST=$(TIMING_CARRIER)/final.v \
+                     BLOCK_SPEF=$(TIMING_CARRIER)/final.spef CLOCK_SLEW_INFO_PS=$(CLOCK_SLEW_INFO_PS) \
+                     $(if $(TIMING_CARRIER_SLEW_PS),CLOCK_SLEW_REQUIRED_PS=$(TIMING_CARRIER_SLEW_PS))
+
+# one partition session: $(1) corner, $(2) mode, $(3) constraints, $(4) reports, $(5) log
+timing_carrier_session = $(call timing_carrier_env,$(1),$(2),$(3),$(4)) $(call pnr_run,checks/flat_timing.tcl,$(5)) \
+                         > /dev/null 2>&1 || (tail -20 $(5); exit 1)
+
+ifneq ($(TIMING_CARRIER_LEVEL),)
+
+TIMING_CHECKS_CARRIER := $(foreach corner,$(TIMING_CORNERS),partition_slew_$(corner))
+
+$(TIMING_CARRIER_DIR)/slew_%.stamp: FORCE
+	@$(STAMP) $@ $(TIMING_CARRIER)/final.v $(TIMING_CARRIER)/final.spef checks/flat_timing.tcl checks/clock_slew.tcl \
+	  $(wildcard constraints/bfx_carrier.* constraints/$(TIMING_CARRIER_LEVEL).*) $(SIGNOFF_HOME)/sdc.tcl \
+	  --word "$(PNR_VERSION)" --word "$(timing_libs_$(call timing_corner,$*)) $(MACRO_LIB_FILES)" \
+	  --word "$(CLOCK_SLEW_INFO_PS) $(TIMING_CARRIER_SLEW_PS)"
+
+$(TIMING_CARRIER_DIR)/slew_%.txt: PNR_THREADS = $(TIMING_THREADS)
+$(TIMING_CARRIER_DIR)/slew_%.txt: $(TIMING_CARRIER_DIR)/slew_%.stamp
+	@mkdir -p $(TIMING_DIR)/logs
+	@echo "partition session, $(TIMING_CARRIER_LEVEL), corner $(call timing_corner,$*), mode $(call timing_mode,$*)"
+	@$(call timing_carrier_session,$(call timing_corner,$*),$(call timing_mode,$*),constraints/$(TIMING_CARRIER_LEVEL).$(call timing_mode,$*).sdc,$(TIMING_CARRIER_DIR),$(TIMING_DIR)/logs/partition_$*.log)
+	@test -f $@ || { echo "no report $@"; exit 1; }
+
+$(TIMING_DIR)/partition_slew_%.pass: $(foreach mode,$(TIMING_CARRIER_MODES),$(TIMING_CARRIER_DIR)/slew_%_$(mode).txt)
+	@rm -f $@
+	@$(call timing_judge,$^)
+
+endif
+
 # ---------------------------------------------------------------- SLVT share
 
 $(TIMING_DIR)/vt_share.stamp: FORCE
-	@$(STAMP) $@ $(TIMING_TOP)/final.v $(BUILD)/bfx_carrier/final.v checks/vt_share.py \
+	@$(STAMP) $@ $(TIMING_TOP)/final.v $(TIMING_CARRIER)/final.v checks/vt_share.py \
 	  --word "$(SLVT_LIMIT_PCT)"
 
 $(TIMING_DIR)/vt_share.pass: $(TIMING_DIR)/vt_share.stamp
 	@rm -f $@
-	@$(PYTHON) checks/vt_share.py --top $(TIMING_TOP)/final.v --partition $(BUILD)/bfx_carrier/final.v \
+	@$(PYTHON) checks/vt_share.py --top $(TIMING_TOP)/final.v --partition $(TIMING_CARRIER)/final.v \
 	  --limit $(SLVT_LIMIT_PCT) --report $(TIMING_DIR)/vt_share.txt
 	@grep -h "^PASS" $(TIMING_DIR)/vt_share.txt > $@
 
@@ -119,6 +170,7 @@ $(TIMING_DIR)/vt_share.pass: $(TIMING_DIR)/vt_share.stamp
 # them.
 TIMING_CHECKS := $(foreach corner,$(TIMING_CORNERS),flat_timing_$(corner) clock_tree_$(corner) clock_slew_$(corner)) \
                  vt_share
+TIMING_CHECKS += $(TIMING_CHECKS_CARRIER)
 
 .PHONY: own-timing own-timing-cases
 
@@ -173,3 +225,25 @@ own-timing-cases:
 	@$(call timing_refused,$(TIMING_CASES)/vt_share.txt,slvt_share_partition slvt_share_design)
 	@grep -q "^PASS slvt_share_top " $(TIMING_CASES)/vt_share.txt || { echo "top wrongly refused"; exit 1; }
 	@echo "own-timing-cases: every check refused its bad input"
+
+# The partition's session must refuse a clock-path limit that its tree
+# misses, and constraints that have lost the limit that it was built to.
+.PHONY: own-timing-partition-cases
+
+TIMING_CARRIER_CASES     := $(TIMING_CASES)/partition
+TIMING_CARRIER_CASE_PS   := 40
+
+own-timing-partition-cases: PNR_THREADS = $(TIMING_THREADS)
+own-timing-partition-cases:
+	@test -n "$(TIMING_CARRIER_LEVEL)" || { echo "no partition level given"; exit 1; }
+	rm -rf $(TIMING_CARRIER_CASES)
+	mkdir -p $(TIMING_CARRIER_CASES)/logs $(TIMING_CARRIER_CASES)/tight
+	printf 'source %s\nset_max_transition -clock_path %s [all_clocks]\n' \
+	  $(CURDIR)/constraints/$(TIMING_CARRIER_LEVEL).func.sdc $(TIMING_CARRIER_CASE_PS) > $(TIMING_CARRIER_CASES)/tight/func.sdc
+	@echo "==== partition clock-path limit of $(TIMING_CARRIER_CASE_PS) ps, slow corner"
+	@$(call timing_carrier_session,ss,func,$(TIMING_CARRIER_CASES)/tight/func.sdc,$(TIMING_CARRIER_CASES)/tight,$(TIMING_CARRIER_CASES)/logs/tight.log)
+	@$(call timing_refused,$(TIMING_CARRIER_CASES)/tight/slew_ss_func.txt,clock_slew)
+	@echo "==== partition constraints without the clock-path limit, slow corner"
+	@$(call timing_carrier_session,ss,func,constraints/bfx_carrier.func.sdc,$(TIMING_CARRIER_CASES)/unlimited,$(TIMING_CARRIER_CASES)/logs/unlimited.log)
+	@$(call timing_refused,$(TIMING_CARRIER_CASES)/unlimited/slew_ss_func.txt,clock_slew_limit)
+	@echo "own-timing-partition-cases: the partition's slew check refused both inputs"

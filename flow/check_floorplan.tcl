@@ -57,6 +57,12 @@ dict set targets bfx_top_compact [dict merge [dict get $targets bfx_top] [dict c
   aspect_slack       0.1 \
   die_area           87500.0]]
 
+# The levels with spare cell islands hold the targets of the levels that
+# they were laid out from. The spares come on top of the start utilization,
+# so they are left out of it.
+dict set targets bfx_carrier_spare [dict merge [dict get $targets bfx_carrier] [dict create spares 1]]
+dict set targets bfx_top_spare     [dict merge [dict get $targets bfx_top_compact] [dict create spares 1]]
+
 set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set target [dict get $targets $level]
 
@@ -143,31 +149,54 @@ verdict chain_setting [expr {$scan_chains == [dict get $target chains]
 # ---------------------------------------------------------------- start utilization
 
 # The floorplan's cells are read from its DEF text, as one session holds one
-# design. Core and masters are those of the placed design.
+# design. Core and masters are those of the placed design. Cells named
+# spare_* are counted apart: {utilization core_area spare_utilization spare_count}.
 proc floorplan_utilization {def} {
   set handle [open $def]
   set text [read $handle]
   close $handle
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set area 0.0
+  set spare_area 0.0
+  set spare_count 0
   set components [string range $text [string first "COMPONENTS" $text] [string first "END COMPONENTS" $text]]
   foreach {all name master} [regexp -all -inline {\n\s*- (\S+) (\S+)} $components] {
     set cell [[ord::get_db] findMaster $master]
-    if {$cell ne "NULL" && ![is_tap $cell]} {
+    if {$cell eq "NULL" || [is_tap $cell]} {
+      continue
+    }
+    if {[string match spare_* $name]} {
+      set spare_area [expr {$spare_area + [area_of $cell]}]
+      incr spare_count
+    } else {
       set area [expr {$area + [area_of $cell]}]
     }
   }
   set core [[ord::get_db_block] getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-  return [list [expr {$area / $core_area}] $core_area]
+  return [list [expr {$area / $core_area}] $core_area [expr {$spare_area / $core_area}] $spare_count]
 }
 
 if {[dict exists $target start_utilization]} {
-  lassign [floorplan_utilization $::env(FLOORPLAN_DEF)] utilization core_area
+  lassign [floorplan_utilization $::env(FLOORPLAN_DEF)] utilization core_area spare_utilization spare_count
+  set spares [dict exists $target spares]
+  if {!$spares} {
+    set utilization [expr {$utilization + $spare_utilization}]
+  }
+  set detail [format "%.1f%% of %.0f um2, target %.0f%%" [expr {100 * $utilization}] $core_area \
+    [expr {100 * [dict get $target start_utilization]}]]
+
+  # A level with islands must show them, or a floorplan without spares
+  # would pass as one with them.
+  set spares_ok 1
+  if {$spares} {
+    set spares_ok [expr {$spare_count > 0}]
+    append detail [format ", without the %d spare cells, %.1f%% with them" $spare_count \
+      [expr {100 * ($utilization + $spare_utilization)}]]
+  }
   verdict start_utilization \
-    [expr {abs($utilization - [dict get $target start_utilization]) <= [dict get $target utilization_slack]}] \
-    [format "%.1f%% of %.0f um2, target %.0f%%" [expr {100 * $utilization}] $core_area \
-      [expr {100 * [dict get $target start_utilization]}]]
+    [expr {$spares_ok && abs($utilization - [dict get $target start_utilization]) <= [dict get $target utilization_slack]}] \
+    $detail
 }
 
 # ---------------------------------------------------------------- macros

@@ -16,19 +16,27 @@ HANDOFF_RAILS    := VDD VSS
 HANDOFF_VIEW_SDC := constraints/bfx_top.views.sdc
 
 # The top's layout folder, and the script that wrote its netlist and
-# parasitics, can be set to those of an ECO. The partition's stay.
+# parasitics, can be set to those of an ECO.
 HANDOFF_TOP       ?= $(BUILD)/bfx_top
 HANDOFF_TOP_FINAL ?= flow/final.tcl
 
 # The mode constraints of the top can be those of another level.
 HANDOFF_TOP_CONSTRAINTS ?= bfx_top
 
-handoff_build = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP),$(BUILD)/$(1))
+# A release that lays the partition out again gives its folder and
+# constraints, and the levels whose settings both layouts were made with.
+HANDOFF_CARRIER             ?= $(BUILD)/bfx_carrier
+HANDOFF_CARRIER_CONSTRAINTS ?= bfx_carrier
+HANDOFF_CARRIER_LEVEL       ?= bfx_carrier
+HANDOFF_TOP_LEVEL           ?= bfx_top
+
+handoff_build = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_CARRIER))
 handoff_final = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP_FINAL),flow/final.tcl)
-handoff_constraints = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP_CONSTRAINTS),$(1))
+handoff_constraints = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP_CONSTRAINTS),$(HANDOFF_CARRIER_CONSTRAINTS))
+handoff_level = $(if $(filter bfx_top,$(1)),$(HANDOFF_TOP_LEVEL),$(HANDOFF_CARRIER_LEVEL))
 
 # environment of a layout session on level $(1)'s layout
-handoff_env = $(call layout_env,$(1)) BUILD_DIR=$(call handoff_build,$(1))
+handoff_env = $(call layout_env,$(call handoff_level,$(1))) BUILD_DIR=$(call handoff_build,$(1))
 
 handoff_libs_ss := $(LIB_FILES)
 handoff_libs_ff := $(FAST_LIB_FILES)
@@ -69,16 +77,16 @@ $(foreach level,$(HANDOFF_LEVELS),\
 # out on. One rule writes them all, and only its abstract is named as a
 # prerequisite, as the top's stages do: make remakes such a group again
 # when a second member is reached after its stamp was checked.
-handoff_carrier_views := $(BUILD)/bfx_carrier/views
+handoff_carrier_views := $(HANDOFF_CARRIER)/views
 
 $(foreach file,bfx_carrier.lef $(foreach corner,$(HANDOFF_CORNERS),bfx_carrier_$(corner).lib),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/bfx_carrier/$(file),$(handoff_carrier_views)/$(file),$(handoff_carrier_views)/bfx_carrier.lef)))
 
 # ---------------------------------------------------------------- top abstract
 
-$(HANDOFF_WORK)/stamps/bfx_top_lef.stamp: FORCE | $(HANDOFF_TOP)/final.odb $(call block_lefs,bfx_top)
-	@$(STAMP) $@ $(HANDOFF_TOP)/final.odb flow/handoff.tcl flow/session.tcl flow/bfx_top.cfg.tcl \
-	  $(call block_lefs,bfx_top) --word "$(PNR_VERSION)"
+$(HANDOFF_WORK)/stamps/bfx_top_lef.stamp: FORCE | $(HANDOFF_TOP)/final.odb $(call block_lefs,$(HANDOFF_TOP_LEVEL))
+	@$(STAMP) $@ $(HANDOFF_TOP)/final.odb flow/handoff.tcl flow/session.tcl flow/$(HANDOFF_TOP_LEVEL).cfg.tcl \
+	  $(call block_lefs,$(HANDOFF_TOP_LEVEL)) --word "$(PNR_VERSION)"
 
 $(HANDOFF_DIR)/bfx_top/bfx_top.lef: $(HANDOFF_WORK)/stamps/bfx_top_lef.stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
@@ -93,7 +101,7 @@ $(HANDOFF_DIR)/bfx_top/bfx_top.lef: $(HANDOFF_WORK)/stamps/bfx_top_lef.stamp
 define handoff_top_view
 $(HANDOFF_WORK)/stamps/bfx_top_$(1).stamp: FORCE | $(HANDOFF_TOP)/final.odb $(handoff_carrier_views)/bfx_carrier.lef
 	@$$(STAMP) $$@ $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef flow/top_views.tcl flow/session.tcl \
-	  flow/bfx_top.cfg.tcl $(HANDOFF_VIEW_SDC) $(handoff_carrier_views)/bfx_carrier.lef $(handoff_carrier_views)/bfx_carrier_$(1).lib \
+	  flow/$(HANDOFF_TOP_LEVEL).cfg.tcl $(HANDOFF_VIEW_SDC) $(handoff_carrier_views)/bfx_carrier.lef $(handoff_carrier_views)/bfx_carrier_$(1).lib \
 	  --word "$$(PNR_VERSION)" --word "$(handoff_libs_$(1)) $(MACRO_LIB_FILES)"
 
 $(HANDOFF_DIR)/bfx_top/bfx_top_$(1).lib: $(HANDOFF_WORK)/stamps/bfx_top_$(1).stamp
@@ -111,9 +119,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
 # The netlist without physical-only cells, and each mode's constraints
 # written out whole, at both levels.
 define handoff_level_views
-$(HANDOFF_WORK)/stamps/$(1)_logical.stamp: FORCE | $(call handoff_build,$(1))/final.odb $(call block_lefs,$(1))
-	@$$(STAMP) $$@ $(call handoff_build,$(1))/final.odb flow/handoff.tcl flow/session.tcl flow/$(1).cfg.tcl \
-	  $(call block_lefs,$(1)) --word "$$(PNR_VERSION)"
+$(HANDOFF_WORK)/stamps/$(1)_logical.stamp: FORCE | $(call handoff_build,$(1))/final.odb $(call block_lefs,$(call handoff_level,$(1)))
+	@$$(STAMP) $$@ $(call handoff_build,$(1))/final.odb flow/handoff.tcl flow/session.tcl flow/$(call handoff_level,$(1)).cfg.tcl \
+	  $(call block_lefs,$(call handoff_level,$(1))) --word "$$(PNR_VERSION)"
 
 $(HANDOFF_DIR)/$(1)/$(1)_logical.v: $(HANDOFF_WORK)/stamps/$(1)_logical.stamp
 	@mkdir -p $(HANDOFF_WORK)/logs
@@ -121,9 +129,9 @@ $(HANDOFF_DIR)/$(1)/$(1)_logical.v: $(HANDOFF_WORK)/stamps/$(1)_logical.stamp
 	  $$(call handoff_session,flow/handoff.tcl,$(HANDOFF_WORK)/logs/$(1)_logical.log)
 
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_WORK)/stamps/$(1)_$(mode).stamp: FORCE | $(call handoff_build,$(1))/final.odb $(call block_lefs,$(1))
+$(HANDOFF_WORK)/stamps/$(1)_$(mode).stamp: FORCE | $(call handoff_build,$(1))/final.odb $(call block_lefs,$(call handoff_level,$(1)))
 	@$$(STAMP) $$@ $(call handoff_build,$(1))/final.odb $(call handoff_build,$(1))/final.spef flow/handoff.tcl flow/session.tcl \
-	  flow/$(1).cfg.tcl $(call block_lefs,$(1)) $(call block_libs,$(1)) $(wildcard constraints/$(1).*.sdc constraints/$(1).*.tcl \
+	  flow/$(call handoff_level,$(1)).cfg.tcl $(call block_lefs,$(call handoff_level,$(1))) $(call block_libs,$(call handoff_level,$(1))) $(wildcard constraints/$(1).*.sdc constraints/$(1).*.tcl \
 	    constraints/$(call handoff_constraints,$(1)).*) \
 	  $(SIGNOFF_HOME)/sdc.tcl --word "$$(PNR_VERSION)" --word "$(LIB_FILES) $(MACRO_LIB_FILES)"
 
@@ -148,7 +156,7 @@ $(HANDOFF_WORK)/stamps/$(1)_$(2)_drop.stamp: FORCE | $(call handoff_if_missing,$
 
 $(HANDOFF_DIR)/$(1)/ir/$(1)_$(2)_drop.tsv: $(HANDOFF_WORK)/stamps/$(1)_$(2)_drop.stamp
 	@mkdir -p $$(dir $$@)
-	$(PYTHON_EXE) checks/ir_report.py points --folder $(IR_DIR)/$(1) --level $(1) --rail $(2) --output $$@
+	$(PYTHON_EXE) checks/ir_report.py points --folder $(IR_DIR)/$(1) --level $(ir_title_$(1)) --rail $(2) --output $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach rail,$(HANDOFF_RAILS),$(eval $(call handoff_ir,$(level),$(rail)))))
@@ -172,6 +180,18 @@ handoff_activity_copies := $(foreach file,$(handoff_activity_inputs),$(HANDOFF_D
 $(foreach file,$(handoff_activity_inputs),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/activity/$(notdir $(file)),$(file),$(file))))
 
+# ---------------------------------------------------------------- spare cells
+
+# A release with spare cell islands hands over each level's map of them,
+# as its floorplan stage wrote it, beside the level's layout.
+HANDOFF_SPARES ?=
+
+handoff_spare_copies := $(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_spares.txt))
+
+$(foreach level,$(if $(HANDOFF_SPARES),$(HANDOFF_LEVELS)),\
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_spares.txt,$(call handoff_build,$(level))/reports/spares.txt,\
+    $(call handoff_build,$(level))/final.odb)))
+
 # ---------------------------------------------------------------- view against flat timing
 
 # The top's view is timed alone and the same ports are timed flat, with the
@@ -184,16 +204,16 @@ HANDOFF_TOLERANCE_PS    := 10
 HANDOFF_COMPARE         := $(HANDOFF_WORK)/compare
 
 handoff_compare_layout := $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef \
-                  $(BUILD)/bfx_carrier/final.v $(BUILD)/bfx_carrier/final.spef
+                  $(HANDOFF_CARRIER)/final.v $(HANDOFF_CARRIER)/final.spef
 
 # environment of a comparison session: $(1) side, $(2) corner, $(3) output folder
 handoff_compare_env = COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_DIR=$(3) COMPARE_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
               CORNER_LIB_FILES="$(handoff_libs_$(2))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
               VIEW_SDC=$(HANDOFF_VIEW_SDC) DESIGN=bfx_top TOP_NETLIST=$(HANDOFF_TOP)/final.v \
-              TOP_SPEF=$(HANDOFF_TOP)/final.spef BLOCK=bfx_carrier BLOCK_NETLIST=$(BUILD)/bfx_carrier/final.v \
-              BLOCK_SPEF=$(BUILD)/bfx_carrier/final.spef
+              TOP_SPEF=$(HANDOFF_TOP)/final.spef BLOCK=bfx_carrier BLOCK_NETLIST=$(HANDOFF_CARRIER)/final.v \
+              BLOCK_SPEF=$(HANDOFF_CARRIER)/final.spef
 
-$(HANDOFF_COMPARE)/flat_%.stamp: FORCE | $(HANDOFF_TOP)/final.odb $(BUILD)/bfx_carrier/final.odb
+$(HANDOFF_COMPARE)/flat_%.stamp: FORCE | $(HANDOFF_TOP)/final.odb $(HANDOFF_CARRIER)/final.odb
 	@$(STAMP) $@ $(handoff_compare_layout) checks/view_compare.tcl $(HANDOFF_VIEW_SDC) --word "$(PNR_VERSION)" \
 	  --word "$(handoff_libs_$*) $(MACRO_LIB_FILES)"
 
@@ -265,15 +285,25 @@ activity/$(notdir $(HANDOFF_ACTIVITY)) | $(HANDOFF_ACTIVITY), copied | activity 
 activity/$(notdir $(HANDOFF_ACTIVITY_NAMES)) | $(HANDOFF_ACTIVITY_NAMES), copied | names of the activity's registers in the final netlists
 endef
 
+define handoff_newline
+
+
+endef
+
+# one line a level's spare map, each after a line break
+handoff_spare_list = $(foreach level,$(if $(HANDOFF_SPARES),$(HANDOFF_LEVELS)),$(handoff_newline)$(level)/$(level)_spares.txt | \
+                       $(call handoff_build,$(level))/reports/spares.txt of flow/spares.tcl, copied | \
+                       spare cell islands: every instance with its cell, island, place in um and clock)
+
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
                    $(addprefix $(HANDOFF_DIR)/$(level)/,$(level).gds $(level).lef $(level).v $(level)_logical.v \
                      $(level).spef $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) \
                      $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc) \
                      $(foreach rail,$(HANDOFF_RAILS),ir/$(level)_$(rail).png ir/$(level)_$(rail)_drop.tsv))) \
-                 $(handoff_activity_copies)
+                 $(handoff_activity_copies) $(handoff_spare_copies)
 
 handoff: $(HANDOFF_FILES) handoff-compare
-	$(file >$(HANDOFF_WORK)/list.txt,$(HANDOFF_LIST))
+	$(file >$(HANDOFF_WORK)/list.txt,$(HANDOFF_LIST)$(handoff_spare_list))
 	$(PYTHON) flow/manifest.py --root $(HANDOFF_DIR) --list $(HANDOFF_WORK)/list.txt \
 	  --folders $(HANDOFF_LEVELS) activity compare --output $(HANDOFF_DIR)/MANIFEST.tsv \
 	  $(if $(filter 0,$(HANDOFF_ACTIVITY_REQUIRED)),$(addprefix --optional ,$(handoff_activity)))
