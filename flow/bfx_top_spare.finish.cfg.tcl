@@ -17,6 +17,25 @@ set clock_spares_on_leaves 1
 set clock_spare_reach      15.0
 set clock_spare_driver     BUFx8_ASAP7_75t_L
 
+# The builder placed the register tree's first two buffers 120 and 140 um
+# from its root in one run, and that net read 95 ps at SS. No wire of the
+# tree is longer than the trunk's repeater span.
+set clock_buffer_distance  100.0
+
+# Nets between the tree's levels still read up to 84 ps once routed, so
+# their drivers are sized up until every pin reads at most 45 ps on the
+# placement estimate. Routed nets read up to 1.33 times that estimate.
+set clock_slew_aim         45.0
+
+# A FIFO SRAM on a leaf of 53 registers took it to 67 ps behind the
+# strongest buffer, so each SRAM takes a leaf of its own, as in the
+# partition.
+set clock_macro_own_leaf   1
+
+# The routing stage's legalization moved a sized tree buffer 28 um from its
+# loads, so the tree's buffers are held in place once it is built.
+set clock_cells_held       1
+
 # ---------------------------------------------------------------- test clock
 
 # In release 2.0 the front end's registers took the test clock 11 ps after

@@ -279,6 +279,12 @@ set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
 if {[llength $tree_nets]} {
   lappend tree_options -clk_nets $tree_nets
 }
+# Where the level asks for it, no wire between two cells of the tree is
+# longer than its limit, since the builder can place a tree's first levels
+# far apart.
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
 clock_tree_synthesis {*}$tree_options
 
 # ---------------------------------------------------------------- SRAMs onto the register tree
@@ -449,6 +455,47 @@ dict for {key iterms} $islands {
 }
 if {[llength $spare_pins]} {
   puts "clock tree: [expr {[llength $spare_pins] / 2}] spare flops on the leaves of their clocks"
+}
+
+# ---------------------------------------------------------------- clock-path slew
+
+# Where the level asks for it, the driver of every tree net whose worst pin
+# reads over the level's aim at SS is made one size stronger, twice over.
+# The builder meets its limit at the sinks, but some nets between its
+# levels read up to 84 ps once routed.
+if {[info exists clock_slew_aim]} {
+  set sizes $clock_buffers
+  lappend sizes $clock_root_buffer
+  for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          set pin [get_pins -quiet [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+          if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          }
+        }
+      }
+      if {$driver eq "" || $worst <= $clock_slew_aim} {
+        continue
+      }
+      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr resized
+      }
+    }
+    puts "clock slew: pass $pass, $resized tree drivers made stronger"
+  }
 }
 
 # ---------------------------------------------------------------- constraints behind the tree
@@ -673,6 +720,28 @@ repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose
+
+# ---------------------------------------------------------------- tree cells held
+
+# Where the level asks for it, the tree's buffers keep their places from
+# here on. The routing stage's legalization moved one of them 28 um up the
+# vertical channel, away from its loads, and its net read 81 ps.
+if {[info exists clock_cells_held]} {
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        incr held
+      }
+    }
+  }
+  puts "clock tree: $held tree buffers held in place"
+}
 
 # ---------------------------------------------------------------- reports
 
