@@ -15,6 +15,22 @@ bfx_carrier,setup_slack_ns,0.017741
 bfx_carrier,synth_cells,21060
 bfx_carrier,timed_endpoints,35046
 bfx_carrier,wire_length_um,156060
+bfx_carrier_spare,bench_latency_cycles,23
+bfx_carrier_spare,bench_peak_from_ns,67706
+bfx_carrier_spare,bench_peak_to_ns,134661
+bfx_carrier_spare,bench_symbol_cycles,6336
+bfx_carrier_spare,cell_area_um2,4529.15
+bfx_carrier_spare,core_area_um2,12860.9
+bfx_carrier_spare,die_area_um2,13368.4
+bfx_carrier_spare,excepted_endpoints,0
+bfx_carrier_spare,exceptions,5
+bfx_carrier_spare,hold_slack_ns,0.01658
+bfx_carrier_spare,period_ns,1
+bfx_carrier_spare,power_mw,31.3112
+bfx_carrier_spare,setup_slack_ns,0.016977
+bfx_carrier_spare,synth_cells,21060
+bfx_carrier_spare,timed_endpoints,35046
+bfx_carrier_spare,wire_length_um,153390
 bfx_top,bench_latency_cycles,23
 bfx_top,bench_peak_from_ns,67706
 bfx_top,bench_peak_to_ns,134661
