@@ -255,3 +255,80 @@ C8    The bump formula fixes positions     minor     The integration notes tie t
       but not which rail meets which                 point (25, 15) to a package VDD bump
       package bump
 ====  ===================================  ========  ======================================  ============================
+
+5. Spare cells (release 2.1)
+============================
+
+The plan of the spare islands was worked through with concrete cases
+before its layout settings were written. The faults shown are listed below
+with the fix and the run that covers each.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix                                     Covered by
+====  ===================================  ========  ======================================  ============================
+P1    The partition's tree was never       serious   The partition's flow and mode           own clock slew check at the
+      built to the 66 ps clock-path                  constraints carry 66 ps at SS, its      partition's level, every
+      limit and read 63.5 ps, and the                tree is built to it, and each SRAM      pin, corner and mode, and
+      spare flops add sinks away from                takes a clock leaf of its own           flat (run 17)
+      the register clusters
+P2    24 islands at the top leave rows     moderate  Counts from the distance rule over      spare check, distance of
+      32 um from an island, and a 6 by 4             placeable rows: 48 at the top, 24 in    each kind (runs 16 and 17)
+      grid in the partition puts its                 the partition (5 by 4 between the
+      outer columns on the weight SRAMs              weight SRAMs and one in each short
+                                                     row beside them)
+P3    The southeast overflow is rebuilt,   moderate  Padding of the corner's cells and a     placement review and routing
+      and an island lands next to its                partial blockage at the east strip's    stage (run 16); no island
+      hot gcells                                     mouth; no island in the corner box      in the box (spare check)
+P4    No spare can serve a TAP fix         moderate  Two ``DFFASRHQNx1`` on ``tck`` in each  spare check, flop clocks and
+                                                     of the two islands nearest the TAP,     the reset net (run 17)
+                                                     set tied high, reset on ``trst_n``
+P5    The kit holds no 2:1 mux cell        minor     The select is an ``AO22x1`` with an     spare check, island mix
+                                                     inverter, counted in the mix            (runs 16 and 17)
+====  ===================================  ========  ======================================  ============================
+
+The changed design specification (section 13) and integration notes
+(section 9) were then given, with the requirements alone, to a reviewer who
+had no part in them. The faults shown are listed below. The layout was
+built while the review ran, and three of its fixes (R3, R5 and R7) were
+made in the layout before the review ended.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix or reason for none                  Covered by
+====  ===================================  ========  ======================================  ============================
+R1    Signals were said to route on M1,    serious   None in the layout: both levels route   the final DEFs of run 17
+      which section 13.7 keeps, so a cut             signals from M2, and the cells' M1      hold no M1 wire segment in
+      tie could need an M1 change                    pins are reached by V1 vias; section    any signal net; the spare
+                                                     5.4 corrected. The spare check does     check does not read wires
+                                                     not read wires
+R2    A row point in the corner box        moderate  None: the box stays free of islands,    spare check (points in the
+      (342.7, 22.0 um) is 26 um from the             since an island's 28 tied pins there    box left out, and counted)
+      nearest islands, so a delay-table              would add to the overflow; a fix in
+      fix there costs about 110 ps                   the box has 26 um to ``south11`` or
+                                                     ``corner1``
+R3    ``c3`` and ``d3`` on the phasor      moderate  An island point on a macro, halo or     spare check, islands
+      SRAMs cannot stand within 10 um of             keep-out box moves to the nearest       complete and fixed (run 17)
+      their points, and split in two                 point outside it; each is one group
+R4    The reset flops exist in two         moderate  Kinds are the 11 cells of the common    spare check (run 17)
+      islands only, so "each kind" fails             mix; the reset flops are held to 25 um
+      almost everywhere                              from the nearest TAP register
+R5    Islands without registers nearby     moderate  Spare flops are joined after the tree   own clock tree and slew
+      have no stated clock point, and                is built to the nearest leaf of their   checks (run 17)
+      insertion had 54 ps to spare                   clock, or to a buffer of their own
+                                                     beside its driver beyond 15 um
+R6    One tie cell drives 28 to 30 pins    moderate  None: sign-off's electrical check       sign-off electrical (run 17) 
+      with no fanout figure, and the                 passes with them, and no sign-off
+      entry rule for sign-off is open                check needed an entry for the spares
+R7    The settings lists leave out the     minor     Listed in sections 13.1 and 13.5        run 17
+      SRAM leaves, the scan clock
+      balance and the corner padding
+R8    The front end's lead takes margin    minor     Both directions are timed flat; the     own flat timing (run 17)
+      from its links out to the                      hold aim of +12.8 ps stays an aim
+      neighbours, and the hold aim is no
+      limit
+R9    Counts of plain flops, sinks and     minor     Restated in sections 13.4 and 13.5      none (text)
+      the core area are ambiguous
+R10   The south strip's rows under the     minor     None: both are within 25 um; the        spare check (run 17)
+      FIFOs and the north rows make the              figures of the spare check measure
+      margins 21.1 and 22.3 um, not 18.3             every row point
+      and 21.1 um
+====  ===================================  ========  ======================================  ============================

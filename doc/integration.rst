@@ -21,7 +21,9 @@ handoff-eco`` builds the views of release 1.1 from a clean checkout into
 ``build/handoff/``, one folder per level, each with a manifest that gives
 every file's generator, the commit and a SHA-256 checksum. The top's files
 of release 1.1 keep the name ``bfx_top``. Release 2.0 is the same block on a
-smaller outline, and section 8 gives its views and what differs.
+smaller outline, and section 8 gives its views and what differs. Release
+2.1 adds spare cells to both levels of release 2.0, and section 9 gives its
+views and spare map.
 
 ==============================  ================================================  =====================
 File                            Content                                           Per
@@ -337,3 +339,148 @@ resets, the modes and the function are those of release 1.1.
   tree is built to it.
 - The clock arrival figures of section 2 are release 1.1's. Those of
   release 2.0 are given by its timing models.
+
+9. Release 2.1
+==============
+
+9.1 Hand-off
+------------
+
+Release 2.1 is release 2.0 with spare cells designed into both levels, so
+that a later fix of control logic can be made in the metal layers alone.
+The function, ports, register map, resets and modes are those of release
+1.1, and the outline, pins and bumps those of release 2.0. Both levels are
+laid out again, and their files keep the names ``bfx_carrier`` and
+``bfx_top``. ``make handoff-spare`` builds the views from a clean checkout
+into ``build/handoff_spare/``, one folder per level with a manifest, as in
+section 1. Each level's views are listed below, where ``LEVEL`` stands for
+``bfx_carrier`` or ``bfx_top``.
+
+=========================  ==================================================================
+View                       Files
+=========================  ==================================================================
+layout                     ``LEVEL.gds``, the top merged with the partition
+abstract                   ``LEVEL.lef``
+timing models              ``LEVEL_ss.lib``, ``LEVEL_ff.lib``, ``LEVEL_tt.lib``
+netlists                   ``LEVEL.v`` with the physical-only cells, ``LEVEL_logical.v``
+                           without them
+parasitics                 ``LEVEL.spef``
+constraints                ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+static drop at 1.25x peak  ``ir/LEVEL_VDD.png``, ``ir/LEVEL_VSS.png`` and the drop at each
+                           rail node
+spare map                  ``LEVEL_spares.txt``, section 9.3
+peak-run activity          ``activity/peak.vcd.gz``, ``activity/peak_names.tsv``
+manifest                   generator, commit and SHA-256 checksum of every file
+=========================  ==================================================================
+
+9.2 Changes from release 2.0
+----------------------------
+
+Nothing changes at the block's boundary. The outline of 375 by 230 um, the
+pins and their layers, the bumps and the footprint of section 8.2 are those
+of release 2.0, and the abstracts of both levels carry the same pins and
+outline. The integrator sees the changes below.
+
+- Both levels hold spare cells, 24 islands in each partition and 48 in the
+  top, with their inputs tied and their outputs open (section 9.3).
+- The timing models, netlists, parasitics and layout are new, because both
+  levels are placed and routed again. The clock arrivals and port timing of
+  release 2.1 are given by its timing models.
+- The partition's mode constraints limit the slew of each clock path to
+  66 ps at SS, as the top's did in release 2.0, and the partition's tree is
+  built to that limit.
+- The scan chains keep their ports, count and lengths, but they are
+  stitched again by location, so the order of the flops follows the new
+  placement. Test patterns must be generated again from the netlists of
+  release 2.1. The spare flops lie outside the chains.
+
+9.3 Spare map
+-------------
+
+Each level's folder holds its spare map, ``bfx_carrier_spares.txt`` and
+``bfx_top_spares.txt``, with one line per spare cell under a header line.
+The columns are listed below.
+
+============  ====================================================================
+Column        Content
+============  ====================================================================
+``instance``  instance name in the level's netlist, ``spare_<island>_<n>``
+``cell``      library cell (for example ``NAND2x1_ASAP7_75t_R``)
+``island``    island name, for example ``a1`` in the partition or ``south8`` in
+              the top
+``x_um``      x of the cell's lower left corner, in um from the level's origin
+``y_um``      y of the cell's lower left corner, in um from the level's origin
+``clock``     clock at the flop's clock pin (``clk``, ``reg_clk`` or ``tck``), a
+              dash for the other cells
+============  ====================================================================
+
+A spare is found by its name. The island is named after its line and its
+place on that line, and ``n`` counts the island's mix in a fixed order, so
+the same number gives the same cell in every island, as below. The design
+specification, section 13, gives the island positions and the mix.
+
+========  =====================================================================
+n         Cell
+========  =====================================================================
+0, 1      ``INVx2``
+2, 3      ``NAND2x1``
+4, 5      ``NOR2x1``
+6 to 10   ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``
+11, 12    ``BUFx2``, ``BUFx4``
+13, 14    ``DFFHQNx1``
+15, 16    ``TIELOx1``, ``TIEHIx1``, or in ``south6`` and ``south7`` of the top
+          ``DFFASRHQNx1``
+17, 18    ``TIELOx1``, ``TIEHIx1`` in ``south6`` and ``south7`` of the top
+========  =====================================================================
+
+The islands of each level are the following:
+
+- partition: ``a1`` to ``a5``, ``b1`` to ``b5``, ``c1`` to ``c5`` and
+  ``d1`` to ``d5`` between the weight SRAMs, and ``sw1``, ``se1``, ``nw1``
+  and ``ne1`` in the rows under and over them,
+- top: ``south1`` to ``south11``, ``corner1``, ``north1`` to ``north9``,
+  ``east1`` to ``east5``, ``west1`` to ``west4``, ``fifo1`` to ``fifo4``,
+  ``middle1`` to ``middle8``, ``lower1`` to ``lower3`` and ``upper1`` to
+  ``upper3``.
+
+In the top's netlist the partitions' spares lie under the copy that holds
+them, for example ``u_carrier1/spare_c3_13``. The partition's map gives
+positions in the partition's own frame. A copy placed R0 at (x0, y0) puts a
+cell at (x0 + x, y0 + y), and a copy placed MX at (x0 + x, y0 + 92.34 - y -
+0.27), where 92.34 um is the partition's height and 0.27 um the row
+height. The copies' origins and orientations are given in the design
+specification, section 12.1.
+
+The spare flops are on the clocks below. Their clock pins are part of the
+built trees and were balanced with the registers beside them.
+
+=========  ==========================  ================  =========================  ==================
+Level      Islands                     Flops (n)         Clock in func and mbist    In shift, capture
+=========  ==========================  ================  =========================  ==================
+partition  all                         ``DFFHQNx1`` (13  ``clk`` at the partition   ``scan_clk``
+                                       and 14)           pin
+top        all but south8, south9      ``DFFHQNx1`` (13  ``clk`` after              ``scan_clk``
+                                       and 14)           ``u_clk_mux``
+top        south8, south9              ``DFFHQNx1`` (13  ``reg_clk`` after          ``scan_clk``
+                                       and 14)           ``u_reg_clk_mux``
+top        south6, south7              ``DFFASRHQNx1``   ``tck``                    ``tck``
+                                       (15 and 16)
+=========  ==========================  ================  =========================  ==================
+
+A fix follows the rules below.
+
+- A fix uses a spare flop on the clock of the logic that it changes. A
+  spare's clock pin is never moved to another clock, because the tree was
+  built and balanced with it.
+- The spare flops have an inverted output (``QN``). The reset flops of
+  ``south6`` and ``south7`` have their set input on the island's tie-high
+  net and their reset on ``trst_n``, as the TAP's registers have.
+- Each island's spare inputs are tied to the net ``spare_<island>_low``,
+  driven by its ``TIELOx1``, and the set inputs to ``spare_<island>_high``,
+  driven by its ``TIEHIx1``. A fix moves the inputs of the spare that it
+  uses off these nets and takes the spare's output, which is open. The
+  spares that are not used stay tied.
+- The base layers stay as built, which keeps the same cells in the same
+  places, fill included, and the front-end layers, V0 and M1. A fix
+  changes V1 and the signal layers above it, M2 to M6 in a partition and
+  M2 to M7 in the top. M8 and M9 carry power only.

@@ -348,7 +348,8 @@ lane outputs (78 pins) on the east edge, and clock, reset, configuration,
 slope bus, status, BIST and scan (151 pins) on the south edge, with ``clk``
 in the middle.
 
-Partitions route on M1 to M6 and top signals on M1 to M7. M7 runs
+Partitions route signals on M2 to M6 and the top on M2 to M7, and reach the
+cells' M1 pins by V1 vias. M7 runs
 vertically, so a top signal can cross a partition only from north to south,
 and the east-west top buses run in the north and south strips. Carrier 2's
 tone bus runs along the north strip and carrier 3's along the south strip,
@@ -1114,3 +1115,441 @@ the clock-path slew limit of section 12.4 added. The top keeps four scan
 chains of at most 1,600 flops each. The outline, strip depths, partition
 origin and bumps come from the compact top's own layout settings, and
 release 1.x's settings are not changed.
+
+13. Release 2.1: spare cells
+============================
+
+13.1 Scope
+----------
+
+Release 2.1 is release 2.0 with spare cells designed into both levels, so
+that a later fix of control logic can be made by changing wires and vias
+alone. Its function, RTL, testbench and both patches are those of release
+1.1. The top keeps the outline of release 2.0 (375 by 230 um), and the
+partition keeps its outline, pins and power grid. Both levels are laid out
+again as the new levels below, and their files keep the names
+``bfx_carrier`` and ``bfx_top``. Releases 1.0, 1.1 and 2.0 are not changed.
+
+=====================  =====================================  =============================================
+Level                  Netlist                                Layout settings
+=====================  =====================================  =============================================
+``bfx_carrier_spare``  release 1.1's partition                release 1.1's, with the islands, the
+                                                              clock-path slew limit and the SRAMs'
+                                                              own clock leaves (section 13.5)
+``bfx_top_spare``      release 1.1's top, synthesized from    release 2.0's, with the islands, the spare
+                       the patched RTL                        flops' leaves, the tree's 100 um wire
+                                                              limit, the scan clock balance (13.5), and
+                                                              the corner's padding and blockage (13.6)
+=====================  =====================================  =============================================
+
+The new partition is placed four times, as ``u_carrier0`` to
+``u_carrier3``, with the origins and orientations of section 12.1, and the
+top is laid out on its views.
+
+13.2 Island mix
+---------------
+
+Spare cells are placed in islands, which all hold the same mix.
+The mix follows the kinds of control logic that a fix is likely to touch.
+The register engine and the write queue decode addresses, compare pointers
+and form enables, which the NAND, NOR, AOI and OAI gates serve. The delay
+tables and the slope logic compare values and need XOR and XNOR gates. The
+sequencer and the handshakes hold state bits in flops and select between
+two sources. The kit has no mux cell, so a 2:1 select is built from the
+AO22 and one of the inverters. The two buffers drive a net that a fix must
+carry further than a gate can. The mix is listed below, with the width of
+each cell at the row height of 0.27 um.
+
+=============  =====  ==========  ===============================================
+Cell           Count  Width (um)  Use in a fix
+=============  =====  ==========  ===============================================
+``INVx2``      2      0.216       inversion, the select of a 2:1 mux
+``NAND2x1``    2      0.324       decode, enables
+``NOR2x1``     2      0.324       decode, enables
+``AOI21x1``    1      0.432       enables and compare terms
+``OAI21x1``    1      0.432       enables and compare terms
+``XOR2x1``     1      0.648       compare, parity
+``XNOR2x1``    1      0.648       compare, parity
+``AO22x1``     1      0.486       2:1 select, with an inverter
+``BUFx2``      1      0.270       a longer net
+``BUFx4``      1      0.378       a longer or more heavily loaded net
+``DFFHQNx1``   2      1.080       a state bit or a pipeline stage
+``TIELOx1``    1      0.162       tie of the island's spare inputs
+``TIEHIx1``    1      0.162       tie of the reset flops' set, a constant 1
+=============  =====  ==========  ===============================================
+
+All cells are the kit's regular-threshold cells (suffix ``_ASAP7_75t_R``).
+They leak least of the kit's flavours while idle and leave the SLVT share
+unchanged. The flops have no scan input, so that the chains do not change.
+An island of 17 cells takes 7.51 um of row, or 2.03 um^2. The two islands
+nearest the TAP also hold two ``DFFASRHQNx1`` (1.404 um wide), as described
+in section 13.5.
+
+13.3 Count and placement
+------------------------
+
+The number of islands follows from a distance rule, not from a share of
+the logic. In the partition a placeable row point must lie within 17 um of
+a spare of each kind, and at the top within 25 um. The kinds are the 11
+cells of the common mix without the ties, whatever the flops' clock. The
+reset flops stand only beside the TAP, so they are held instead to lie
+within 25 um of the nearest register of the TAP. A fix that
+uses a spare at a distance d adds two legs of up to 1.41 d of routed wire,
+one to the spare's input and one from its output to the sink. At the kit's
+signal wire values (0.173 fF and 32 ohm per um) a ``NAND2x1`` at SS, with a
+30 ps input slew, is slower on such a leg by the figures below, the delay
+of its load included.
+
+.. code-block:: text
+
+   partition  d = 17 um   leg 24 um   4.2 fF   36 ps a leg   73 ps for both
+   top        d = 25 um   leg 35 um   6.1 fF   53 ps a leg  106 ps for both
+
+The partition's control logic runs at the core clock throughout, hence the
+tighter figure. At the top the core-clock control logic (the drain, the
+register engine and the delay tables) stands in the south strip, which is
+covered to 18.3 um below.
+
+For a line of islands at a pitch p, the farthest row point lies half a
+pitch along the line and at the farthest row across it, at a distance w
+from the line. The largest distance and the number of islands on a line of
+length L are then the following.
+
+.. code-block:: text
+
+   d_max = sqrt((p / 2)^2 + w^2)
+   n     = ceil(L / (2 * sqrt(d^2 - w^2)))
+
+The partition's rows between its weight SRAMs span x = 19.8 to 125.0 um
+(105.2 um) and y = 1.08 to 91.26 um (90.2 um). A grid of islands at the
+middles of equal cells gives the distances below.
+
+=======  ===========  =======
+Grid     Pitch (um)   d_max
+=======  ===========  =======
+5 by 3   21.0 x 30.1  18.3 um
+4 by 4   26.3 x 22.5  17.3 um
+6 by 3   17.5 x 30.1  17.4 um
+4 by 5   26.3 x 18.0  15.9 um
+5 by 4   21.0 x 22.5  15.4 um
+=======  ===========  =======
+
+Twenty islands are the fewest that hold 17 um, and of the two grids of
+that size the 5 by 4 grid leaves more room, 1.6 um, for the spread of an
+island's cells. Its lines ``a`` to ``d`` lie at y = 12.4, 35.0,
+57.5 and 80.1 um, with islands 1 to 5 on each at x = 30.3, 51.4, 72.4, 93.4
+and 114.5 um. The four rows under the weight SRAMs (y = 1.08 to 2.16 um)
+and the four over them (y = 90.18 to 91.26 um) run on to the core edges, and
+their ends would lie up to 31.3 um from the grid's corner islands. Each of
+these four stretches therefore gets one island at its middle (``sw1``,
+``se1``, ``nw1`` and ``ne1``), which brings them within 9.4 um. Islands
+``c3`` and ``d3`` fall on the phasor SRAM pair (x = 64.0 to 80.7 um,
+y = 49.2 to 91.25 um). An island point that falls on a macro, its halo or a
+keep-out box moves to the nearest point outside it, so ``c3`` stands below
+the pair at y = 47.2 um and ``d3`` on its west flank at x = 62.0 um, each
+in one group.
+
+At the top the rows lie in strips, channels and the columns beside the
+FIFOs, and one line of islands runs along the middle of each, as listed
+below with the count that the rule asks for. Distances are in um.
+
+=======  ===========  =================  ====  =====  =======  =====  =====
+Line     Along        From, to           w     Rule   Islands  Pitch  d_max
+=======  ===========  =================  ====  =====  =======  =====  =====
+south    y = 11.5     x = 1.08, 334.0    10.3  8      11       30.3   18.3
+corner   y = 11.5     x = 359.0, 373.9   15.4  1      1        -      17.1
+north    y = 224.8    x = 1.08, 373.9    3.8   8      9        41.4   21.1
+east     x = 362.7    y = 27.0, 220.7    11.2  5      5        38.7   22.4
+west     x = 45.2     y = 26.0, 216.0    2.8   4      4        47.5   23.9
+fifo     x = 20.8     y = 26.0, 216.0    1.0   4      4        47.5   23.8
+middle   y = 121.4    x = 1.08, 340.0    7.1   8      8        42.4   22.4
+lower    x = 199.8    y = 22.0, 118.0    3.0   2      3        32.0   16.3
+upper    x = 199.8    y = 125.0, 220.7   3.0   2      3        31.9   16.2
+=======  ===========  =================  ====  =====  =======  =====  =====
+
+The south strip holds most of the top's control logic (the register front
+end and queue, the engine, the TAP, the BIST control and the delay tables),
+so it gets 11 islands instead of 8, at a pitch of 30.3 um. The north strip
+and the vertical channel (lines ``lower`` and ``upper``) hold one island a
+line more than the rule asks, which leaves them at least 3.9 um under the
+limit. The ``corner`` island stands east of the corner box (section 13.6)
+at x = 366.5 um and covers the foot of the east strip. The ``fifo`` line
+runs in the 2 um of rows between the two FIFO columns, and the ``west``
+line in the 5.5 um between the inner column and the partitions. The rows
+of these two columns lie more than 25 um from any other line, so they add
+eight islands to a first count of about 38 over the strips and channels
+alone, and the vertical channel adds two more. The largest distance on the
+grid is 23.9 um, at the flank of the west column.
+
+The islands add the cells and area below. The shares are taken against the
+synthesized netlists.
+
+=========  =======  =====  ==========  ==================  ======================
+Level      Islands  Cells  Area        Share of the cells  Share of the cell area
+=========  =======  =====  ==========  ==================  ======================
+partition  24       408    48.6 um^2   1.9% of 21,064      1.4% of 3,433 um^2
+top        48       820    98.8 um^2   4.3% of 19,007      3.6% of 2,726 um^2
+=========  =======  =====  ==========  ==================  ======================
+
+The top's 820 cells are the 816 of its islands and the four reset flops
+beside the TAP, and their area stays under 100 um^2. The partition's
+outline is sized without the spares (section 5.1), so its start utilization
+stays (3,433 + 3,511) / 12,861 = 54.0% of the logic and macros, and
+becomes 54.4% with the spares. The top's rises from 72.8% to 72.9%.
+
+The floorplan stage places the islands once the rows, taps, macros, pins
+and partial blockages stand, before the power grid and global placement.
+The spares are fixed there, so that placement flows round the islands. Each
+cell takes the free site nearest its island's point in a row within 10 um
+of that point, in the order of the mix. Islands stay out of macro halos, the
+partitions, the corner box and the channel cross (x = 193 to 207 um,
+y = 115 to 128 um), which holds the trunk's last repeater and the roots of
+the branches and the register tree. The ``middle`` line ends at x = 340 um
+so that none of its points falls in the cross, and the east strip's
+islands cover its east end. The soft blockages of the channels do not keep
+islands out.
+
+13.4 Connection and names
+-------------------------
+
+Each island's ``TIELOx1`` drives every spare input of the island, 28 pins
+(30 in the islands with reset flops), on the net
+``spare_<island>_low``. Its ``TIEHIx1`` drives the set input of the reset
+flops on the net ``spare_<island>_high``, and in the other islands drives
+nothing and stands as a constant 1 for a fix. The spare outputs are left
+open.
+
+A spare instance is named ``spare_<island>_<n>``, where the island is
+named after its line and its place on it (``a1`` to ``d5``, ``sw1``, and
+``south1`` to ``south11``, ``west4`` and so on). The number n counts the
+mix in the order of section 13.2, with the two tie cells last, as listed
+below.
+
+========  ==================================================================
+n         Cells
+========  ==================================================================
+0, 1      ``INVx2``
+2, 3      ``NAND2x1``
+4, 5      ``NOR2x1``
+6 to 10   ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``, ``AO22x1``
+11, 12    ``BUFx2``, ``BUFx4``
+13, 14    ``DFFHQNx1``
+15, 16    ``TIELOx1``, ``TIEHIx1``, or ``DFFASRHQNx1`` in ``south6`` and
+          ``south7``
+17, 18    ``TIELOx1``, ``TIEHIx1`` in ``south6`` and ``south7``
+========  ==================================================================
+
+The scan swap leaves the spare flops plain by their names, and its report
+lists them with the other plain flops. The partition then has 48 plain
+flops, all of them spares, and the top 96 plain spare flops beside its 21
+plain flops, which with the four reset flops outside the swap makes 100
+spare flops. The reset flops are TAP cells outside the chains, as the
+TAP's registers are. The 20 chains keep their count and lengths, four
+of 1,388 flops in each partition and four of 1,208 in the top.
+
+A spare has no path to an output, so the function and the equivalence
+with the RTL are those of release 2.0. Where a sign-off check needs an
+entry for the spares, it carries one with its reason. Their leakage and
+clock-pin load count in power, insertion and skew.
+
+13.5 Clocks
+-----------
+
+A spare flop takes the clock of the logic beside it at the same point as
+that logic's registers, after the clock's multiplexer where there is one.
+The clock tree stage then balances it with those registers, and in shift
+and capture it follows ``scan_clk`` as they do. The clocks of the spare
+flops are listed below.
+
+=========  ===========================  ======================  ============================================
+Level      Islands                      Flops                   Clock pin
+=========  ===========================  ======================  ============================================
+partition  all islands                  2 ``DFFHQNx1``          the partition's ``clk``
+top        all but south8 and south9    2 ``DFFHQNx1``          core clock, output of ``u_clk_mux``
+top        south8, south9               2 ``DFFHQNx1``          register clock, output of ``u_reg_clk_mux``
+top        south6, south7               2 more ``DFFASRHQNx1``  ``tck``, set tied high, reset on ``trst_n``
+=========  ===========================  ======================  ============================================
+
+Islands ``south8`` and ``south9`` stand beside the register front end
+(x = 221 to 264 um in release 2.0's placement), and ``south6`` and
+``south7`` nearest the TAP (x = 161 to 178 um). A TAP register must reset
+while ``tck`` is stopped (section 4.2), so a fix of the TAP needs the TAP's
+own flop cell on ``tck`` with ``trst_n`` on its reset, which a plain spare
+moved to ``tck`` could not give. A fix therefore uses a spare on the clock
+of the logic that it changes, and a spare's clock pin is never moved to
+another clock. The spares add 48 sinks to the partition's 5,552 register clock
+pins (and its four SRAM clock pins), and 100 to the top's trees: 92 on the
+core clock, 4 on the register clock and 4 on ``tck``.
+
+At the top many islands stand where the top has no registers, in the
+channels, the north strip and the FIFO gap. As sinks of the tree builder
+they drew the register tree across the die with wires up to 120 um long
+between its levels. The clock tree stage therefore takes the spare flops
+off their clocks while the trees are built and then joins an island's
+flops to the nearest leaf of their clock. Where that leaf's driver stands
+more than 15 um from the island, the island takes a ``BUFx8`` of its own
+beside that driver, so that the leaf carries no long wire and the flops
+arrive with its registers one buffer later. No wire between two cells of
+the top's trees is longer than 100 um, the trunk's repeater span.
+
+The top's routed trees read nets of up to 95 ps between their levels in
+the first layouts, although the builder met the limit at the sinks. Three
+settings of the new top hold every tree pin under the limit once routed.
+Each tree driver whose worst pin reads over 45 ps on the placement estimate
+is made one size stronger, twice over, since routed nets read up to 1.33
+times that estimate. The tree's buffers keep their places from the clock
+tree stage on, since the routing stage's legalization moved one of them
+28 um from its loads. Each FIFO SRAM takes a clock leaf of its own, as in
+the partition, since one on a leaf of 53 registers took it to 67 ps behind
+the strongest buffer.
+
+Release 1.1's partition tree was built without a clock-path slew limit
+and lies only 2.5 ps under it (section 12.4). The spare flops add sinks
+away from the register clusters. The layout flow and the mode
+constraints of the new partition therefore carry the 66 ps limit at SS of
+section 12.4, its tree is built to that limit, and the project's slew check
+reads each tree pin at the partition's level as well as flat. With the
+islands in the rows, an SRAM's clock pin can no longer share the nearest
+leaf of the register tree within that limit. Each of the partition's four
+SRAMs therefore takes a leaf of its own, a ``BUFx12f`` from the net that
+drives the nearest leaf, beside that net's driver. At the SRAM's pin, in
+the core's edge rows beside the phasor SRAMs, the two buffers failed the
+partition's drop limit.
+
+The project's flat check of release 2.0's routed top reads +2.9 ps of hold
+at SS in shift mode, the design's worst hold, on paths from the core's
+registers into the register front end. Release 2.0's clock tree stage
+balanced the scan clock's delay chain ahead of the front end's multiplexer
+against the mean arrival of all the core's registers, and stopped with the
+front end 11 ps after it. The registers that share the front end's scan
+chains lie beside it in the south strip, near the root of the register
+tree, and the tree clocks them well ahead of that mean, so the links from
+them into the front end carry that difference as hold. Release 2.1
+balances the chain against those neighbours alone (the core-clock
+registers whose scan output feeds a front-end register, or which take a
+front-end register's output), and stops before one more delay buffer would
+clock the front end after them. The front end then leads them by less than
+one buffer's delay (about 32 ps), because the links into the front end
+hold the least margin and the routed tree clocks it later than the
+estimate of the clock tree stage.
+
+13.6 Southeast corner
+---------------------
+
+Release 2.0's global route left 20 tracks of overflow on 17 gcell edges at
+the southeast corner of carrier 3 (x = 335 to 353 um, y = 11 to 25 um),
+and a few at the foot of the vertical channel (x = 201 to 205 um,
+y = 24 um). The delay tables and the rotation logic stand at that corner,
+and carrier 1's egress bus turns there from the south strip into the east
+strip. Routability-driven placement gave the same placement, and a global
+density of 0.45 cost the egress ports their slack (run 13).
+
+In release 2.1 the corner box from x = 334 to 359 um and y = 1.08 to
+27 um (25 by 26 um) holds no island. The nearest are ``south11`` to the
+west, ``corner1`` to the east and ``east1`` above. The foot of the vertical
+channel lies outside the box, and its nearest islands (``south7`` and
+``lower1``) stand 13 and 14 um from it.
+
+The corner's overflow comes from the density of the delay table and
+rotation logic itself, not from a bus through it, so the placement there is
+spread rather than pushed away. The placement stage pads every cell that
+the first placement put in the south strip's east end (x = 250 to 375 um,
+y = 0 to 30 um) by two sites on each side, so that the timing-driven
+placement spreads them to about 40% of the rows. A partial placement
+blockage (at most 40% of the rows) over the mouth of the east strip beside
+carrier 3's corner (x = 344 to 358 um, y = 14 to 27 um) thins the cells
+under the vertical tracks that pass the partition's corner into the east
+strip. The blockage serves global placement only, and the placement stage
+removes it before legalization. A partial blockage over the whole box
+emptied it and moved the overflow to its west edge, so it is not used. The
+target is no overflow at the placement review and at the routing stage's
+global route.
+
+13.7 Metal-only changes
+-----------------------
+
+A later fix on release 2.1 keeps its base layers, which means the same
+cells in the same places, fill included. In this kit the cells' pins and
+internal wiring lie on M1 and the vias below it, so the layers divide as
+below.
+
+============================  =======================================  ==================
+Layers                        Content                                  In a metal-only fix
+============================  =======================================  ==================
+front-end layers, V0 and M1   cells, taps, fill, their pins and rails  kept
+V1, M2 to M6                  the partition's signals and grid         may change
+V1, M2 to M7                  the top's signals and grid               may change
+M8 and M9                     the top's grid and bump pads             kept, power only
+============================  =======================================  ==================
+
+A fix reaches a spare on M2 and above, by moving the spare's inputs off the
+tie net onto the logic and taking its output to the sink. The other spares
+stay tied. The sign-off of that later release judges the change with the
+frozen check that keeps the base layers of release 2.1.
+
+13.8 Targets
+------------
+
+Every target of release 2.0 holds at both levels and flat. The targets of
+release 2.1 are listed below.
+
+==============================================  =======================================  ==================
+Target                                          Limit                                    Checked by
+==============================================  =======================================  ==================
+die area, top                                   87,500 um^2 at most                      sign-off
+aspect ratio, top                               1.5 to 1.7                               project script
+die area, partition                             13,400 um^2 at most                      sign-off
+start utilization, partition                    54% of the logic, spares excluded        project script
+setup slack at SS, every mode                   0 or more, both levels and flat          sign-off, script
+hold slack at SS and FF, every mode             0 or more, both levels and flat, aimed   sign-off, script
+                                                at no figure below release 1.1's worst
+                                                (+12.8 ps flat at FF)
+insertion and skew of ``clk``, both levels      595 ps, 100 ps                           project script
+clock-path slew at SS, every tree pin           66 ps, at each level and flat            project script
+IR drop per rail at peak                        1.8% top, 0.6% partition                 sign-off
+IR drop per rail at 1.25x peak, both levels     3%                                       project script
+SLVT share                                      28% of cells                             project script
+channels between partitions                     12 um                                    project script
+global-route overflow                           0 tracks at the placement review and     placement review,
+                                                at the routing stage                     routing stage
+distance to a spare of each kind                17 um partition, 25 um top               project script
+``symbol_cycles``                               6,336                                    testbench
+``latency_cycles``                              26 at most                               testbench
+``reload_cycles``                               12,500 at most                           testbench
+coverage and mutants                            at least release 1.1's                   sign-off
+==============================================  =======================================  ==================
+
+The distance is measured from each placeable row point, the corner box
+excepted, to the nearest placed spare of each kind.
+
+13.9 Flow and sign-off
+----------------------
+
+The partition is laid out from release 1.1's netlist with release 1.1's
+settings and constraints, the 400 and 600 ps output FIFO budget included,
+plus the islands and the clock-path slew limit. Synthesis does not read
+that limit, so the netlists and references of release 1.1 are used as they
+are. The top is laid out from release 1.1's patched top netlist with
+release 2.0's settings, plus the islands and the corner blockage, on the
+views of the new partition. Both levels go through the whole flow to GDS
+and views, with no ECO stage. The top's flow constraints also give the scan
+inputs the core clock's functional budget of 400 ps, which sign-off holds
+them to. Release 1.x's flow constraints give them the scan clock's budget
+only, so repair never saw the paths from the scan inputs to the
+partitions' first scan flops, which release 2.0's flat timing read at
++20.3 ps.
+
+Each new level has its sign-off configuration under the limits of
+its release 1.x counterpart, and the top also under the goals of the
+compact top. The project's checks of release 2.0 run on the new layouts,
+the clock-path slew check also at the partition's level. One more check
+holds the islands to this section. Each island must be complete, fixed
+and tied, with its outputs open and each flop on its planned clock, and the
+distance to each kind must stay within 17 and 25 um. The check refuses a
+layout with an island removed and one with a tie cut.
+
+One ``make signoff`` from a clean checkout builds and signs off releases
+1.0, 1.1, 2.0 and 2.1 at every level: ``bfx_carrier`` and ``bfx_top``,
+``bfx_top_eco``, ``bfx_top_compact``, and ``bfx_carrier_spare`` and
+``bfx_top_spare``. The layouts of releases 1.0, 1.1 and 2.0 are rebuilt to
+the byte.
