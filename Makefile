@@ -336,7 +336,7 @@ bump_sources   = $(PYTHON) flow/bump_sources.py $(1) --pad $(call bump_setting,b
 
 $(BUILD)/bfx_top/bump_sources.pass: $(BUILD)/bfx_top/reports/bump_fingers.txt signoff/bfx_top.bumps.toml \
                                     flow/bump_sources.py flow/bfx_top.cfg.tcl
-	$(call bump_sources,$<) | tee $@
+	set -o pipefail; $(call bump_sources,$<) | tee $@ || { rm -f $@; exit 1; }
 
 bump-sources-case:
 	$(call bump_sources,tests/cases/bump_moved/bump_fingers.txt) > $(BUILD)/bump_sources_case.log 2>&1; \

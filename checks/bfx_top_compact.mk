@@ -69,7 +69,7 @@ own-compact-equivalence: $(COMPACT_BUILD)/equivalence.pass
 
 $(COMPACT_BUILD)/bump_sources.pass: $(COMPACT_BUILD)/reports/bump_fingers.txt signoff/bfx_top_compact.bumps.toml \
                                     flow/bump_sources.py flow/bfx_top.cfg.tcl
-	$(call bump_sources,$<,signoff/bfx_top_compact.bumps.toml) | tee $@
+	set -o pipefail; $(call bump_sources,$<,signoff/bfx_top_compact.bumps.toml) | tee $@ || { rm -f $@; exit 1; }
 
 $(COMPACT_BUILD)/reports/bumps.txt $(COMPACT_BUILD)/reports/bump_fingers.txt: $(COMPACT_BUILD)/pdn.odb
 	@test -f $@

@@ -46,7 +46,7 @@ eco-frozen: $(BUILD)/bfx_top_eco/final.odb
 	$(call eco_frozen,$(ECO_CELL_REPORT)) --output $(ECO_FROZEN)
 
 $(BUILD)/bfx_top_eco/frozen.pass: $(BUILD)/bfx_top_eco/final.odb $(ECO_FROZEN) flow/eco_frozen.py
-	$(call eco_frozen,$(ECO_CELL_REPORT)) --check $(ECO_FROZEN) | tee $@
+	set -o pipefail; $(call eco_frozen,$(ECO_CELL_REPORT)) --check $(ECO_FROZEN) | tee $@
 
 # A report with one more removed release cell must be refused.
 eco-frozen-case: $(BUILD)/bfx_top_eco/final.odb

@@ -107,7 +107,7 @@ $(BUILD)/%/$(SPARE_REVIEW)/paths.txt: $(BUILD)/%/place.odb flow/place_review.tcl
 
 $(SPARE_TOP)/$(SPARE_REVIEW)/ir/power.tsv: $(SPARE_TOP)/place.def $(COMPACT_REVIEW_POWER) checks/ir_place_power.py
 	mkdir -p $(dir $@)
-	$(PYTHON) checks/ir_place_power.py --def $< --table $(COMPACT_REVIEW_POWER) --output $@ | tee $(dir $@)power.log
+	set -o pipefail; $(PYTHON) checks/ir_place_power.py --def $< --table $(COMPACT_REVIEW_POWER) --output $@ | tee $(dir $@)power.log
 
 spare_ir_bumps = $(SPARE_TOP)/reports/bumps.txt flow/bfx_top_compact.cfg.tcl
 
@@ -116,7 +116,7 @@ $(SPARE_TOP)/$(SPARE_REVIEW)/ir/report.txt: $(SPARE_TOP)/$(SPARE_REVIEW)/ir/powe
                                             $(IR_SCRIPTS) $(IR_DIR)/bfx_carrier/VDD.csv
 	$(call ir_analysis,bfx_top,$(SPARE_TOP)/place.def,$<,$(dir $@))
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(dir $@) \
-	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(dir $@) \
+	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(dir $@) --title bfx_top=bfx_top_spare \
 	  --report $@ > $(dir $@)verdict.log 2>&1; \
 	  status=$$?; cat $(dir $@)verdict.log; test $$status -eq 0 || { rm -f $@; exit 1; }
 

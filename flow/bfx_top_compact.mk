@@ -57,7 +57,7 @@ compact-place-review: $(COMPACT_REVIEW)/ir/report.txt $(COMPACT_REVIEW)/paths.tx
 
 $(COMPACT_REVIEW)/ir/power.tsv: $(COMPACT_BUILD)/place.def $(COMPACT_REVIEW_POWER) checks/ir_place_power.py
 	mkdir -p $(dir $@)
-	$(PYTHON) checks/ir_place_power.py --def $< --table $(COMPACT_REVIEW_POWER) --output $@ | tee $(dir $@)power.log
+	set -o pipefail; $(PYTHON) checks/ir_place_power.py --def $< --table $(COMPACT_REVIEW_POWER) --output $@ | tee $(dir $@)power.log
 
 # the compact grid's bumps, which its settings place
 compact_ir_bumps = $(COMPACT_BUILD)/reports/bumps.txt flow/bfx_top_compact.cfg.tcl
@@ -67,7 +67,7 @@ $(COMPACT_REVIEW)/ir/report.txt: $(COMPACT_REVIEW)/ir/power.tsv $(COMPACT_BUILD)
                                  $(IR_DIR)/bfx_carrier/VDD.csv
 	$(call ir_analysis,bfx_top,$(COMPACT_BUILD)/place.def,$<,$(COMPACT_REVIEW)/ir)
 	$(PYTHON_EXE) checks/ir_report.py verdict --scale $(IR_SCALE) --limits signoff --maps $(COMPACT_REVIEW)/ir \
-	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(COMPACT_REVIEW)/ir \
+	  --level bfx_carrier=$(IR_DIR)/bfx_carrier --level bfx_top=$(COMPACT_REVIEW)/ir --title bfx_top=bfx_top_compact \
 	  --report $@ > $(COMPACT_REVIEW)/ir/verdict.log 2>&1; \
 	  status=$$?; cat $(COMPACT_REVIEW)/ir/verdict.log; test $$status -eq 0 || { rm -f $@; exit 1; }
 
