@@ -84,3 +84,21 @@ bfx_top_eco,setup_slack_ns,0.026205
 bfx_top_eco,synth_cells,18999
 bfx_top_eco,timed_endpoints,35202
 bfx_top_eco,wire_length_um,412025
+bfx_top_spare,bench_latency_cycles,23
+bfx_top_spare,bench_peak_from_ns,25136
+bfx_top_spare,bench_peak_to_ns,73083
+bfx_top_spare,bench_reload_cycles,8709
+bfx_top_spare,bench_symbol_cycles,6336
+bfx_top_spare,cell_area_um2,4874.36
+bfx_top_spare,core_area_um2,84856.6
+bfx_top_spare,die_area_um2,86250
+bfx_top_spare,excepted_endpoints,1398
+bfx_top_spare,exceptions,15
+bfx_top_spare,hold_slack_ns,0.016388
+bfx_top_spare,max_delays_ns,1
+bfx_top_spare,period_ns,1
+bfx_top_spare,power_mw,161.482
+bfx_top_spare,setup_slack_ns,0.058105
+bfx_top_spare,synth_cells,18999
+bfx_top_spare,timed_endpoints,35214
+bfx_top_spare,wire_length_um,435826
