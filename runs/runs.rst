@@ -37,6 +37,10 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 15   bfx_top          c96a9d8   sign-off    +26.2       0           +15.3  0         0    100,000 die
 15   bfx_top_eco      c96a9d8   sign-off    +26.2       0           +15.3  0         0    100,000 die
 15   bfx_top_compact  c96a9d8   sign-off    +32.8       0           +9.7   20        0    86,250 die
+16   bfx_carrier_sp   b987e55   placement   +16.1       0           -      0         -    13,368 die
+16   bfx_top_spare    b987e55   placement   +64.4       0           -      5         -    86,250 die
+17   bfx_carrier_sp   129d0ce   sign-off    +17.0       0           +16.6  0         0    13,368 die
+17   bfx_top_spare    129d0ce   sign-off    +58.1       0           +16.4  10        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -44,11 +48,12 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``05_top_signoff.rst``, ``06_partition_signoff.rst``,
 ``07_top_signoff.rst``, ``08_top_grid.rst``, ``09_signoff.rst``,
 ``10_egress_budget.rst``, ``11_eco.rst``, ``12_release_1_1.rst``,
-``13_compact_placement.rst``, ``14_compact_signoff.rst`` and
-``15_release_2_0.rst``. Runs 04
+``13_compact_placement.rst``, ``14_compact_signoff.rst``,
+``15_release_2_0.rst``, ``16_spare_placement.rst`` and
+``17_spare_signoff.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
-08 ran only the po    wer and IR checks on the layout of run 07, and solved
+08 ran only the power and IR checks on the layout of run 07, and solved
 the grid variants that led to run 09. Run 09 is one clean ``make
 signoff`` of both levels. Run 10 signed off the partition's unchanged
 layout under the output FIFO budget of release 1.1, and run 11 is ECO 1
@@ -57,4 +62,7 @@ on the top of release 1.0. Run 12 is one clean ``make signoff`` of release
 judged the compact top of release 2.0 at placement, and run 14 signed it
 off. Its overflow is that of global routing, which detailed routing
 cleared. Run 15 is one clean ``make signoff`` of the three releases, which
-rebuilt the layouts of runs 09, 11 and 14 to the byte.
+rebuilt the layouts of runs 09, 11 and 14 to the byte. Run 16 judged both
+levels of release 2.1 at placement, with three means tried on the top's
+southeast corner, and run 17 signed them off. ``bfx_carrier_sp`` stands
+for ``bfx_carrier_spare``.
