@@ -1,16 +1,129 @@
 ..
    ==========================================================================
-   release.rst : releases 2.0, 1.1 and 1.0 of vinita-bfx
+   release.rst : releases 2.1, 2.0, 1.1 and 1.0 of vinita-bfx
    ==========================================================================
 
 ========================
 vinita-bfx releases
 ========================
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Contents
+------------
+
+Release 2.1 is release 2.0 with spare cells designed into both levels, so
+that a later fix of control logic can be made in wires and vias alone
+(design specification, section 13). Its function, RTL, testbench and both
+patches are release 1.1's, the top keeps release 2.0's outline, and the
+partition keeps its outline, pins and grid. Both levels are laid out again
+as the levels ``bfx_carrier_spare`` (placed four times) and
+``bfx_top_spare``, whose files keep the names ``bfx_carrier`` and
+``bfx_top``. Their layouts are those of run 17, from the layout files of
+commit 129d0ce, and ``make handoff-spare`` writes their views with the
+spare maps of both levels (integration notes, section 9).
+
+The sign-off command ended SIGNOFF PASS on both levels, and ``signoff run
+--release`` passed on both with nothing open (run 17). Every own check of
+release 2.0 passed on the new layouts, with the partition's clock-path
+slew also read at its own level, and the spare check passed at both
+levels: every island complete, fixed, tied, with open outputs and each
+flop on its planned clock, and every placeable row point within 15.9 um of
+a spare of each kind in the partition and 24.0 um at the top. Each check's
+bad case was refused. No clean ``make signoff`` of the four releases has
+finished yet.
+
+1.2 Changes
+-----------
+
+The changes from release 2.0 are listed below.
+
+- Each partition holds 24 islands of 17 spare cells (408 cells, 48.6 um^2)
+  and the top 48 (816 cells and four ``tck`` flops, 98.8 um^2), fixed at
+  the floorplan, with inputs tied through each island's tie cells and
+  outputs open, named ``spare_<island>_<n>``. The islands beside the
+  register front end have their flops on the register clock, and the two
+  beside the TAP hold two of the TAP's own flops each on ``tck``, reset by
+  ``trst_n``.
+- The partition's constraints limit the clock-path slew to 66 ps at SS,
+  and its tree is built to that limit with each SRAM on a leaf of its own.
+- The top's spare flops join the leaves of their clocks after the tree is
+  built, the tree's wires are held to 100 um and its drivers sized, and
+  each FIFO SRAM takes a leaf of its own.
+- The register front end's scan clock chain is balanced against its
+  scan-chain neighbours, which raises the flat hold at SS in shift mode
+  from +2.9 to +25.9 ps.
+- The top's flow constraints hold the scan inputs to their functional
+  400 ps budget, which raises the flat setup from the scan inputs into the
+  partitions to +82.1 ps.
+- The top's southeast corner is spread by padding its cells and thinned at
+  the east strip's mouth. The overflow there fell from 20 to 10 tracks.
+- The scan chains are stitched again on the new placement, so test
+  patterns must be generated again.
+
+1.3 Figures
+-----------
+
+The main figures of release 2.1 are listed below with those of release
+2.0. All of release 2.1's come from run 17, layout of commit 129d0ce.
+
+==========================================  ======================  ======================  ====================
+Figure                                      Release 2.0 (run 14)    Release 2.1 (run 17)    Limit
+==========================================  ======================  ======================  ====================
+die area, top and partition                 86,250, 13,368 um2      86,250, 13,368 um2      87,500, 13,400 um2
+start utilization, partition                54.0 %                  54.0 % (54.4 % with     54 %
+                                                                    the spares)
+setup slack, SS, top and partition          +32.8 ps, +17.7 ps      +58.1 ps, +17.0 ps      0
+hold slack, top and partition               +9.7 ps, +12.4 ps       +16.4 ps, +16.6 ps      0
+flat setup, SS                              +12.1 ps                +18.9 ps                0
+flat hold, SS shift, and FF                 +2.9 ps, +8.4 ps        +25.9 ps, +12.0 ps      0
+clk insertion and spread, both levels (SS)  541.1 ps, 53.3 ps       523.2 ps, 70.0 ps       595 ps, 100 ps
+clock-path slew at SS, worst pin            63.5 ps                 62.2 ps                 66 ps
+clock slew at TT, register pins             44.9 ps                 33.2 ps                 60 ps
+peak-run power (SS)                         160.0 mW                161.5 mW                -
+IR drop at peak, sign-off, top              1.60%, 1.57%            1.62%, 1.58%            1.8%
+IR drop at 1.25 times peak, both levels     2.54%, 2.43%            2.56%, 2.45%            3%
+SLVT share of the whole design              7.34%                   9.71%                   28%
+global-route overflow, top, routing stage   20 tracks               10 tracks               0 tracks
+spare distance, partition and top           -                       15.9 um, 24.0 um        17 um, 25 um
+reload_cycles, symbol_cycles, latency       8,709, 6,336, 23        8,709, 6,336, 23        12,500, 6,336, 26
+coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%; 93.3%,    at least release
+                                            100%                    100%                    1.1's
+==========================================  ======================  ======================  ====================
+
+IR drop figures give VDD first and VSS second.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 2.0 below still hold, except the shift-mode
+hold margin and the flat hold at SS. The following are added.
+
+- The top misses the target of no global-route overflow: 16 tracks at its
+  placement review and 10 at the routing stage of the signed-off layout,
+  in single gcells along the partitions' lower edges (5 and 6 at best in
+  run 16, before the clock and scan changes moved the placement).
+  Detailed routing clears them with no marker. The item stands in
+  ``signoff/pending``.
+- The flat hold at FF is +12.0 ps, 0.8 ps under the aim of release 1.1's
+  +12.8 ps.
+- The spread of the clock across both levels is 70.0 ps, 16.7 ps more than
+  release 2.0's, because the spare flops of the channels hang one buffer
+  below their leaves.
+- The corner box at the top's southeast corner holds no island, so a fix
+  of the delay tables inside it reaches a spare up to about 26 um away.
+- The spare check reads cells, pins and nets, not wires. The final DEFs
+  hold no M1 wire in any signal net.
+- No clean ``make signoff`` of releases 1.0 to 2.1 has finished: one
+  started from commit f52b62b was stopped after its first two steps. The
+  layouts of releases 1.0, 1.1 and 2.0 were rebuilt in the working build
+  after the flow's changes and equal those of run 15 to the byte.
+
+2. Release 2.0
+==============
+
+2.1 Contents
 ------------
 
 Release 2.0 is a derivative of release 1.1 on a smaller outline, as it is
@@ -36,7 +149,7 @@ gates on constraints, macros and supplies, the bump sources and the
 equivalence of the placed netlist with the patched RTL. Each check's bad
 case was refused on the compact layout.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -54,7 +167,7 @@ The changes from release 1.1 are listed below.
   490.3 ps, within the 595 ps limit.
 - The RTL, testbench and patches are release 1.1's, unchanged.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 2.0 are listed below with the run that gave
@@ -82,9 +195,13 @@ coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%
 
 IR drop figures give VDD first and VSS second. The hold figures of release
 2.0 are those of the shift mode, where ``scan_clk`` reaches the register
-front end 11 ps after the core's registers.
+front end 11 ps after the mean of the core's registers. The worst flat hold
+of release 2.0 is +2.9 ps at SS in the shift and capture modes, on the scan
+link from ``u_reg_engine.rot_max[5]`` into ``u_reg_front.reg_rdata[6]/SI``,
+where the front end is clocked about 19 ps after the core registers beside
+it.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The limitations of releases 1.1 and 1.0 below still hold, except the
@@ -97,7 +214,9 @@ slack at SS. The following are added.
   lower placement density that cleared most of them cost the egress ports
   their timing (run 13).
 - The shift-mode hold margin at SS is 9.7 ps, from the register front
-  end's test clock arriving 11 ps after the core's registers.
+  end's test clock arriving 11 ps after the core's registers, and the flat
+  hold at SS in shift and capture is +2.9 ps on a scan link into the front
+  end.
 - The clock insertion is 51 ps over the plan's 490 ps, because the tree
   built to the 66 ps slew limit has more levels over the top's registers.
 - The 66 ps limit rests on the SS to TT slew ratio of release 1.1's clock
@@ -110,10 +229,10 @@ slack at SS. The following are added.
 - The peak-run activity of release 1.1's hand-off is stamped with the
   frozen ``tb/activity_names.py``, not the patched copy that made it.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 1.1 is release 1.0 with ECO 1, posted register writes, as it is
@@ -138,7 +257,7 @@ netlist scan shift through all 20 chains, the four-state reset run and the
 BIST of the 20 SRAMs through the TAP, the floorplan and gates checks, and
 the frozen table against the ECO's cell report.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -158,7 +277,7 @@ The changes from release 1.0 are listed below.
   patches in ``eco/``, which make applies to copies in the build folder,
   and a scripted layout stage on the release's routed top.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of release 1.1 are listed below with the run that gave
@@ -183,7 +302,7 @@ cells added and moved by the ECO            -                       1,736, 0 (ru
 IR drop figures give VDD first and VSS second. Release 1.0's reload figure
 is the release 1.1 testbench's reload run on the release 1.0 RTL.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The limitations of release 1.0 below still hold, except the weight reload
@@ -207,10 +326,10 @@ are added or changed.
 - Two mutants of the patched design survive the bench, both among the
   seven of release 1.0 that are argued equivalent in the record of run 07.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.0 is the frequency-domain beam expander as it is handed to chip
@@ -229,7 +348,7 @@ levels, clock slew, SLVT share, IR drop at 1.25 times peak with maps, the
 equivalence of both placed netlists, the netlist scan, reset and BIST runs,
 the floorplan and scan checks and the bump sources.
 
-3.2 Figures
+4.2 Figures
 -----------
 
 The main figures of run 09 are listed below.
@@ -253,7 +372,7 @@ die area, top and partition                 100,000 and 13,368 um2      100,000 
 
 IR drop figures give VDD first and VSS second.
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations below are known at release.
