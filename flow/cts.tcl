@@ -337,23 +337,30 @@ foreach net [$block getNets] {
 }
 puts "clock tree: [llength $leaves] leaf nets"
 
-foreach {iterm root} $macro_pins {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
+# nearest leaf of a root net to a point, as its net, distance and driver's
+# place, or nothing
+proc nearest_leaf {leaves root x y} {
+  set best {}
   foreach leaf $leaves {
     lassign $leaf net leaf_root leaf_x leaf_y
     if {$leaf_root ne $root} {
       continue
     }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $net
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $net $distance $leaf_x $leaf_y]
     }
   }
-  if {$best eq ""} {
+  return $best
+}
+
+foreach {iterm root} $macro_pins {
+  lassign [$iterm getAvgXY] found x y
+  set leaf [nearest_leaf $leaves $root $x $y]
+  if {![llength $leaf]} {
     error "no leaf of [$root getName] for [[$iterm getInst] getName]"
   }
+  lassign $leaf nearest best
 
   # Where the level asks for it, the SRAM takes a leaf of its own, from the
   # net that drives the nearest leaf. Its buffer stands beside the driver of
@@ -418,27 +425,15 @@ dict for {key iterms} $islands {
   }
   set x [expr {$x / [llength $iterms]}]
   set y [expr {$y / [llength $iterms]}]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net leaf_root leaf_x leaf_y
-    if {$leaf_root ne $root} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $net
-      set nearest_x $leaf_x
-      set nearest_y $leaf_y
-    }
-  }
-  if {$best eq ""} {
+  set leaf [nearest_leaf $leaves $root $x $y]
+  if {![llength $leaf]} {
     foreach iterm $iterms {
       $iterm connect $root
     }
     puts "clock tree: $island back on $root_name, which has no leaf"
     continue
   }
+  lassign $leaf nearest best nearest_x nearest_y
   if {$best <= [dbu $clock_spare_reach]} {
     foreach iterm $iterms {
       $iterm connect $nearest
