@@ -417,22 +417,50 @@ signoff-spare-own-cases: own-spare-cases spare-check-cases
 
 # ---------------------------------------------------------------- continuous integration
 
-# Each step runs even when an earlier one failed, and the last line counts
-# them, so that a partial failure still shows what else passed.
-CI_STEPS := model lock function-carrier function-top function-top_eco flow compact spare
+# The steps run in lanes side by side, the steps of a lane (joined by
+# commas) one after another. The first lanes need nothing built; the
+# others start once the step "shared" has made what several of them read
+# (the patched sources of ECO 1 and the two netlists that releases 2.0 and
+# 2.1 copy), so that no two lanes build the same file. The compact top's
+# early sign-off reads the partition's views, which the flow step makes,
+# so it follows that step. Each step writes a log of its own; once every
+# lane has ended, the logs are printed in the order of CI_STEPS, each with
+# its time and outcome, and the last line counts the steps that passed and
+# failed. Every step runs even when another one failed.
+CI_FIRST_LANES := model,lock,function-carrier function-top
+CI_LANES       := function-top_eco flow,compact spare
+CI_STEPS       := model lock function-carrier function-top shared \
+                  function-top_eco flow compact spare
+CI_LOGS        := $(BUILD)/ci
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	lane() { \
+	  for step in $${1//,/ }; do \
+	    start=$$SECONDS; outcome=FAIL; \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then outcome=PASS; fi; \
+	    echo "$$outcome ci-$$step, $$((SECONDS - start)) s" > $(CI_LOGS)/$$step.outcome; \
+	  done; \
+	}; \
+	for first in $(CI_FIRST_LANES); do lane $$first & done; \
+	lane shared; \
+	for later in $(CI_LANES); do lane $$later & done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "==== ci-$$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then \
-	    passed=$$((passed + 1)); echo "PASS ci-$$step"; \
+	  cat $(CI_LOGS)/$$step.log 2>/dev/null; \
+	  if grep -q "^PASS" $(CI_LOGS)/$$step.outcome 2>/dev/null; then \
+	    passed=$$((passed + 1)); cat $(CI_LOGS)/$$step.outcome; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL ci-$$step"; \
+	    failed=$$((failed + 1)); cat $(CI_LOGS)/$$step.outcome 2>/dev/null || echo "FAIL ci-$$step, no outcome"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$SECONDS s"; \
 	test $$failed -eq 0
+
+# what several lanes read, made once before they start
+ci-shared: eco-sources $(BUILD)/bfx_carrier/synth.v eco-synth
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py

@@ -116,7 +116,10 @@ hold margin and the flat hold at SS. The following are added.
 - The spare check reads cells, pins and nets, not wires. The final DEFs
   hold no M1 wire in any signal net.
 - ``make ci``, with the early sign-off of both new levels, took 24.3
-  minutes from a clean clone, over its 20-minute allowance.
+  minutes from a clean clone with its steps run one after another, over
+  its 20-minute allowance. Run in lanes side by side, its 9 steps took
+  16.2 minutes with a sign-off run beside them; no figure on an idle
+  machine is on record yet.
 - No clean ``make signoff`` of releases 1.0 to 2.1 has finished: one
   started from commit f52b62b was stopped after its first two steps. The
   layouts of releases 1.0, 1.1 and 2.0 were rebuilt in the working build
