@@ -107,7 +107,12 @@ hold margin and the flat hold at SS. The following are added.
   Detailed routing clears them with no marker. The item stands in
   ``signoff/pending``.
 - The flat hold at FF is +12.0 ps, 0.8 ps under the aim of release 1.1's
-  +12.8 ps.
+  +12.8 ps, on paths inside the partitions that read 4.6 ps worse flat
+  than at the partition's own level. A hold repair margin of 24 ps in
+  place of 20 ps raised them to +16.4 ps (run 18), but the top laid out
+  again on the new views built a clock tree with one pin at 85.9 ps of
+  clock-path slew against 66 ps and a flat hold at FF in shift mode of
+  +10.6 ps, and was rejected.
 - The spread of the clock across both levels is 70.0 ps, 16.7 ps more than
   release 2.0's, because the spare flops of the channels hang one buffer
   below their leaves.

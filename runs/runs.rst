@@ -41,6 +41,8 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 16   bfx_top_spare    b987e55   placement   +64.4       0           -      5         -    86,250 die
 17   bfx_carrier_sp   129d0ce   sign-off    +17.0       0           +16.6  0         0    13,368 die
 17   bfx_top_spare    129d0ce   sign-off    +58.1       0           +16.4  10        0    86,250 die
+18   bfx_carrier_sp   89149db   sign-off    +12.4       0           +17.3  0         0    13,368 die
+18   bfx_top_spare    89149db   sign-off    +86.9       0           +14.7  11        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -49,8 +51,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``07_top_signoff.rst``, ``08_top_grid.rst``, ``09_signoff.rst``,
 ``10_egress_budget.rst``, ``11_eco.rst``, ``12_release_1_1.rst``,
 ``13_compact_placement.rst``, ``14_compact_signoff.rst``,
-``15_release_2_0.rst``, ``16_spare_placement.rst`` and
-``17_spare_signoff.rst``. Runs 04
+``15_release_2_0.rst``, ``16_spare_placement.rst``,
+``17_spare_signoff.rst`` and ``18_partition_hold.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
@@ -64,5 +66,7 @@ off. Its overflow is that of global routing, which detailed routing
 cleared. Run 15 is one clean ``make signoff`` of the three releases, which
 rebuilt the layouts of runs 09, 11 and 14 to the byte. Run 16 judged both
 levels of release 2.1 at placement, with three means tried on the top's
-southeast corner, and run 17 signed them off. ``bfx_carrier_sp`` stands
+southeast corner, and run 17 signed them off. Run 18 raised the
+partition's hold repair margin and was rejected, since the top's new clock
+tree broke its clock-path slew limit. ``bfx_carrier_sp`` stands
 for ``bfx_carrier_spare``.
