@@ -103,7 +103,8 @@ $(BUILD)/%/$(SPARE_REVIEW)/paths.txt: $(BUILD)/%/place.odb flow/place_review.tcl
 	  $(call pnr_run,flow/place_review.tcl,$(dir $@)review.log) > /dev/null 2>&1 \
 	  || (tail -30 $(dir $@)review.log; exit 1)
 	cat $@
-	grep "GRT-9038" $(dir $@)review.log | tail -1
+	awk '/GRT-0096/ { final = 1 } final && /^Total/ { print "global-route overflow, final congestion report:", $$NF, "tracks"; found = 1; exit } \
+	  END { exit !found }' $(dir $@)review.log
 
 $(SPARE_TOP)/$(SPARE_REVIEW)/ir/power.tsv: $(SPARE_TOP)/place.def $(COMPACT_REVIEW_POWER) checks/ir_place_power.py
 	mkdir -p $(dir $@)
