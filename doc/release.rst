@@ -31,8 +31,11 @@ slew also read at its own level, and the spare check passed at both
 levels: every island complete, fixed, tied, with open outputs and each
 flop on its planned clock, and every placeable row point within 15.9 um of
 a spare of each kind in the partition and 24.0 um at the top. Each check's
-bad case was refused. No clean ``make signoff`` of the four releases has
-finished yet.
+bad case was refused. One ``make signoff`` from a clean checkout of commit
+4fa8a7b passed all 18 steps (run 19): the four releases ended SIGNOFF PASS
+at every level with every own check passing, and it rebuilt the layouts of
+releases 1.0, 1.1 and 2.0 equal to run 15's and those of release 2.1 equal
+to run 17's, to the byte.
 
 1.2 Changes
 -----------
@@ -123,10 +126,6 @@ hold margin and the flat hold at SS. The following are added.
   of the delay tables inside it reaches a spare up to about 26 um away.
 - The spare check reads cells, pins and nets, not wires. The final DEFs
   hold no M1 wire in any signal net.
-- No clean ``make signoff`` of releases 1.0 to 2.1 has finished: one
-  started from commit f52b62b was stopped after its first two steps. The
-  layouts of releases 1.0, 1.1 and 2.0 were rebuilt in the working build
-  after the flow's changes and equal those of run 15 to the byte.
 
 2. Release 2.0
 ==============

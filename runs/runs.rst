@@ -43,6 +43,12 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 17   bfx_top_spare    129d0ce   sign-off    +58.1       0           +16.4  10        0    86,250 die
 18   bfx_carrier_sp   89149db   sign-off    +12.4       0           +17.3  0         0    13,368 die
 18   bfx_top_spare    89149db   sign-off    +86.9       0           +14.7  11        0    86,250 die
+19   bfx_carrier      4fa8a7b   sign-off    +17.7       0           +12.4  0         0    13,368 die
+19   bfx_top          4fa8a7b   sign-off    +26.2       0           +15.3  0         0    100,000 die
+19   bfx_top_eco      4fa8a7b   sign-off    +26.2       0           +15.3  0         0    100,000 die
+19   bfx_top_compact  4fa8a7b   sign-off    +32.8       0           +9.7   20        0    86,250 die
+19   bfx_carrier_sp   4fa8a7b   sign-off    +17.0       0           +16.6  0         0    13,368 die
+19   bfx_top_spare    4fa8a7b   sign-off    +58.1       0           +16.4  10        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -52,7 +58,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``10_egress_budget.rst``, ``11_eco.rst``, ``12_release_1_1.rst``,
 ``13_compact_placement.rst``, ``14_compact_signoff.rst``,
 ``15_release_2_0.rst``, ``16_spare_placement.rst``,
-``17_spare_signoff.rst`` and ``18_partition_hold.rst``. Runs 04
+``17_spare_signoff.rst``, ``18_partition_hold.rst`` and
+``19_release_2_1.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
@@ -68,5 +75,7 @@ rebuilt the layouts of runs 09, 11 and 14 to the byte. Run 16 judged both
 levels of release 2.1 at placement, with three means tried on the top's
 southeast corner, and run 17 signed them off. Run 18 raised the
 partition's hold repair margin and was rejected, since the top's new clock
-tree broke its clock-path slew limit. ``bfx_carrier_sp`` stands
+tree broke its clock-path slew limit. Run 19 is one clean ``make signoff``
+of the four releases, which rebuilt the layouts of runs 15 and 17 to the
+byte. ``bfx_carrier_sp`` stands
 for ``bfx_carrier_spare``.
