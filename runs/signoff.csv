@@ -84,6 +84,24 @@ bfx_top_eco,setup_slack_ns,0.026205
 bfx_top_eco,synth_cells,18999
 bfx_top_eco,timed_endpoints,35202
 bfx_top_eco,wire_length_um,412025
+bfx_top_eco2,bench_latency_cycles,23
+bfx_top_eco2,bench_peak_from_ns,25136
+bfx_top_eco2,bench_peak_to_ns,73083
+bfx_top_eco2,bench_reload_cycles,8709
+bfx_top_eco2,bench_symbol_cycles,6336
+bfx_top_eco2,cell_area_um2,4874.36
+bfx_top_eco2,core_area_um2,84856.6
+bfx_top_eco2,die_area_um2,86250
+bfx_top_eco2,excepted_endpoints,1398
+bfx_top_eco2,exceptions,15
+bfx_top_eco2,hold_slack_ns,0.016391
+bfx_top_eco2,max_delays_ns,1
+bfx_top_eco2,period_ns,1
+bfx_top_eco2,power_mw,161.483
+bfx_top_eco2,setup_slack_ns,0.058112
+bfx_top_eco2,synth_cells,18818
+bfx_top_eco2,timed_endpoints,35214
+bfx_top_eco2,wire_length_um,436025
 bfx_top_spare,bench_latency_cycles,23
 bfx_top_spare,bench_peak_from_ns,25136
 bfx_top_spare,bench_peak_to_ns,73083
