@@ -7,6 +7,9 @@
 # The check reads the final layout that stands in $(BUILD) and never starts
 # the layout flow.
 SPARE_LEVELS  := bfx_carrier_spare bfx_top_spare
+
+# Release 2.2's top is checked by its own target.
+SPARE_CHECK_LEVELS := $(SPARE_LEVELS) bfx_top_eco2
 SPARE_THREADS ?= 4
 SPARE_SCRIPTS := checks/spare_check.tcl checks/spare_check.py
 
@@ -22,12 +25,19 @@ spare_sdc_files_bfx_carrier_spare := $(spare_sdc_bfx_carrier_spare) constraints/
 spare_sdc_files_bfx_top_spare     := $(spare_sdc_bfx_top_spare) constraints/bfx_top_compact.clock.tcl \
                                      $(addprefix constraints/bfx_top.,func.sdc common.tcl)
 
+# Release 2.2 keeps release 2.1's islands and constraints.
+spare_sdc_bfx_top_eco2            := $(spare_sdc_bfx_top_spare)
+spare_sdc_files_bfx_top_eco2      := $(spare_sdc_files_bfx_top_spare)
+
+# The spares that a metal-only change used, from its change list.
+spare_used_bfx_top_eco2           = $(BUILD)/bfx_top_eco2/reports/eco2_spares.txt
+
 # ---------------------------------------------------------------- session
 
 # The layout tool reads the check's layouts, as it reads them in the flow.
 
 # one check: $(1) level, $(2) layout, $(3) work folder, $(4) report, $(5) log
-spare_session = $(call layout_env,$(1)) SPARE_SDC=$(spare_sdc_$(1)) SPARE_DEF=$(strip $(2)) \
+spare_session = $(call layout_env,$(1)) SPARE_SDC=$(spare_sdc_$(1)) SPARE_DEF=$(strip $(2)) SPARE_USED=$(spare_used_$(1)) \
                 SPARE_WORK=$(strip $(3)) SPARE_REPORT=$(strip $(4)) PYTHON="$(PYTHON)" \
                 $(call pnr_run,checks/spare_check.tcl,$(strip $(5))) > /dev/null 2>&1
 
@@ -40,26 +50,26 @@ spare_layout  = test -f $(1) || { echo "FAIL spare_check has no layout $(1)"; ex
 
 # ---------------------------------------------------------------- levels
 
-$(SPARE_LEVELS:%=$(BUILD)/%/spare_check.stamp): $(BUILD)/%/spare_check.stamp: FORCE
+$(SPARE_CHECK_LEVELS:%=$(BUILD)/%/spare_check.stamp): $(BUILD)/%/spare_check.stamp: FORCE
 	@$(call spare_layout,$(BUILD)/$*/final.def)
-	@$(STAMP) $@ $(BUILD)/$*/final.def flow/$*.cfg.tcl $($*_SETTINGS) $(spare_sdc_files_$*) \
+	@$(STAMP) $@ $(BUILD)/$*/final.def flow/$*.cfg.tcl $($*_SETTINGS) $(spare_sdc_files_$*) $(spare_used_$*) \
 	  $(SIGNOFF_HOME)/sdc.tcl $(SPARE_SCRIPTS) $(call block_lefs,$*) $(call block_libs,$*) \
 	  --word "$(LIB_FILES) $(MACRO_LIB_FILES)"
 
 spare_report = $(BUILD)/$*/reports/spare_check.txt
 spare_log    = $(BUILD)/$*/logs/spare_check.log
 
-$(SPARE_LEVELS:%=$(BUILD)/%/spare_check.pass): $(BUILD)/%/spare_check.pass: $(BUILD)/%/spare_check.stamp
+$(SPARE_CHECK_LEVELS:%=$(BUILD)/%/spare_check.pass): $(BUILD)/%/spare_check.pass: $(BUILD)/%/spare_check.stamp
 	@rm -f $@
 	@mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports $(BUILD)/$*/spare_check
 	@$(call spare_session,$*,$(BUILD)/$*/final.def,$(BUILD)/$*/spare_check,$(spare_report),$(spare_log)); \
-	  status=$$?; grep -E "^(PASS|FAIL|distance) |passed" $(spare_log); \
+	  status=$$?; grep -E "^(PASS|FAIL|distance|used) |passed" $(spare_log); \
 	  $(call spare_counted,$(spare_log)); test $$status -eq 0
 	@tail -1 $(spare_log) > $@
 
 spare-check: $(SPARE_LEVELS:%=$(BUILD)/%/spare_check.pass)
 
-$(SPARE_LEVELS:%=$(BUILD)/%/spare_check.pass) spare-check-cases: PNR_THREADS = $(SPARE_THREADS)
+$(SPARE_CHECK_LEVELS:%=$(BUILD)/%/spare_check.pass) spare-check-cases: PNR_THREADS = $(SPARE_THREADS)
 
 # ---------------------------------------------------------------- bad layouts
 

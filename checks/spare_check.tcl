@@ -48,6 +48,23 @@ if {[llength $missing]} {
 
 source $::env(LEVEL_CONFIG)
 
+# A metal-only change names the spares that it used, which are then judged
+# as connected and left out of the free spares.
+set used_spares {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file readable $::env(SPARE_USED)]} {
+    verdict inputs 0 "no file $::env(SPARE_USED)"
+    finish
+  }
+  set channel [open $::env(SPARE_USED)]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      lappend used_spares [lindex $line 0]
+    }
+  }
+  close $channel
+}
+
 # A level without reset flops leaves these unset.
 foreach {name value} {spare_reset_islands {} spare_reset_flop {} spare_reset_count 0
                       spare_island_clocks {} spare_keep_out {}} {
@@ -347,7 +364,7 @@ dict for {island list} $members {
   set high [tie_net $island [expr {[llength $mix] - 1}]]
   foreach member $list {
     lassign $member inst master index
-    if {$index >= [llength $mix] - 2} {
+    if {$index >= [llength $mix] - 2 || [$inst getName] in $used_spares} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -418,6 +435,9 @@ dict for {island list} $members {
   foreach member $list {
     lassign $member inst master index
     set tie [expr {$index >= [llength $mix] - 2}]
+    if {[$inst getName] in $used_spares} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} {
         continue
@@ -450,6 +470,48 @@ if {[llength $driving]} {
   append detail " ([examples $driving 3])"
 }
 verdict outputs_open [expr {$outputs > 0 && ![llength $driving]}] $detail
+
+# ---------------------------------------------------------------- used spares
+
+# A used spare has every input on a net that a cell outside its island
+# drives and its output on at least one load.
+set used_lines {}
+set badly_used {}
+foreach name $used_spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend badly_used "$name not found"
+    continue
+  }
+  set inputs {}
+  set output_loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      if {$net eq "NULL" || [regexp {^spare_.*_(low|high)$} [$net getName]]} {
+        lappend badly_used "[pin_name $iterm] not connected"
+      } else {
+        lappend inputs "[[$iterm getMTerm] getName] [$net getName]"
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr output_loads [expr {[llength [$net getITerms]] - 1}]
+      set output_net [$net getName]
+    }
+  }
+  if {!$output_loads} {
+    lappend badly_used "$name drives nothing"
+  } else {
+    lappend used_lines "used $name [[$inst getMaster] getName] inputs [join $inputs {, }], output $output_net to $output_loads loads"
+  }
+}
+foreach line $used_lines {
+  puts $line
+}
+set detail [expr {[llength $used_spares] ? "[llength $used_lines] of [llength $used_spares] used spares connected" : "no spare used"}]
+if {[llength $badly_used]} {
+  append detail " ([examples $badly_used])"
+}
+verdict used_connected [expr {![llength $badly_used]}] $detail
 
 # ---------------------------------------------------------------- flop clocks
 
@@ -505,7 +567,7 @@ set kinds [dict keys $spare_cells]
 dict for {island list} $members {
   foreach member $list {
     lassign $member inst master index
-    if {$master in $kinds && [[$inst getMaster] getName] eq $master} {
+    if {$master in $kinds && [[$inst getMaster] getName] eq $master && [$inst getName] ni $used_spares} {
       puts $channel "spare $master [$inst getName] [join [centre $inst] { }]"
     }
   }
@@ -694,7 +756,9 @@ dict for {island list} $members {
   }
 }
 puts $report ""
-puts $report "largest distance from a row point to the nearest spare of each kind"
+puts $report [expr {[llength $used_lines] ? [join $used_lines "\n"] : "no spare used"}]
+puts $report ""
+puts $report "largest distance from a row point to the nearest free spare of each kind"
 foreach line $figure_lines {
   puts $report $line
 }

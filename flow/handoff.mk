@@ -292,18 +292,37 @@ endef
 
 # one line a level's spare map, each after a line break
 handoff_spare_list = $(foreach level,$(if $(HANDOFF_SPARES),$(HANDOFF_LEVELS)),$(handoff_newline)$(level)/$(level)_spares.txt | \
-                       $(call handoff_build,$(level))/reports/spares.txt of flow/spares.tcl, copied | \
-                       spare cell islands: every instance with its cell, island, place in um and clock)
+                       $(call handoff_build,$(level))/reports/spares.txt of $(if $(filter bfx_top,$(level)),$(HANDOFF_TOP_SPARE_GENERATOR),flow/spares.tcl), copied | \
+                       spare cell islands: every instance with its cell, island, place in um and clock$(if $(filter bfx_top,$(level)),$(HANDOFF_TOP_SPARE_NOTE)))
+
+# ---------------------------------------------------------------- metal-only change
+
+# A metal-only release also hands over its change list and the list of mask
+# layers whose shapes differ from the release it changes, in eco/.
+HANDOFF_TOP_SPARE_GENERATOR ?= flow/spares.tcl
+HANDOFF_TOP_SPARE_NOTE      ?=
+HANDOFF_ECO_CHANGES         ?=
+HANDOFF_ECO_MASKS           ?=
+
+handoff_eco_copies := $(if $(HANDOFF_ECO_CHANGES),$(HANDOFF_DIR)/eco/change_list.tsv $(HANDOFF_DIR)/eco/mask_layers.txt)
+
+$(if $(HANDOFF_ECO_CHANGES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/eco/change_list.tsv,$(HANDOFF_ECO_CHANGES),$(HANDOFF_ECO_CHANGES))))
+$(if $(HANDOFF_ECO_MASKS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/eco/mask_layers.txt,$(HANDOFF_ECO_MASKS),$(HANDOFF_ECO_MASKS))))
+
+handoff_eco_list = $(if $(HANDOFF_ECO_CHANGES),$(handoff_newline)eco/change_list.tsv | $(HANDOFF_ECO_CHANGES) of flow/eco2_change.py, copied | \
+                     each pin moved and each output left open, with its old and new net and the decode net's driver\
+                     $(handoff_newline)eco/mask_layers.txt | $(HANDOFF_ECO_MASKS) of flow/mask_diff.py, copied | \
+                     every GDS layer against the release before, with the layers whose shapes differ)
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
                    $(addprefix $(HANDOFF_DIR)/$(level)/,$(level).gds $(level).lef $(level).v $(level)_logical.v \
                      $(level).spef $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) \
                      $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc) \
                      $(foreach rail,$(HANDOFF_RAILS),ir/$(level)_$(rail).png ir/$(level)_$(rail)_drop.tsv))) \
-                 $(handoff_activity_copies) $(handoff_spare_copies)
+                 $(handoff_activity_copies) $(handoff_spare_copies) $(handoff_eco_copies)
 
 handoff: $(HANDOFF_FILES) handoff-compare
-	$(file >$(HANDOFF_WORK)/list.txt,$(HANDOFF_LIST)$(handoff_spare_list))
+	$(file >$(HANDOFF_WORK)/list.txt,$(HANDOFF_LIST)$(handoff_spare_list)$(handoff_eco_list))
 	$(PYTHON) flow/manifest.py --root $(HANDOFF_DIR) --list $(HANDOFF_WORK)/list.txt \
-	  --folders $(HANDOFF_LEVELS) activity compare --output $(HANDOFF_DIR)/MANIFEST.tsv \
+	  --folders $(HANDOFF_LEVELS) activity compare $(if $(HANDOFF_ECO_CHANGES),eco) --output $(HANDOFF_DIR)/MANIFEST.tsv \
 	  $(if $(filter 0,$(HANDOFF_ACTIVITY_REQUIRED)),$(addprefix --optional ,$(handoff_activity)))
