@@ -326,6 +326,11 @@ include checks/bfx_top_compact.mk
 include flow/bfx_spare.mk
 include checks/spare_check.mk
 include checks/bfx_spare.mk
+include eco/eco2.mk
+include eco/eco2_layout.mk
+include eco/eco2_checks.mk
+include eco/eco2_bench.mk
+include eco/eco2_gate.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
@@ -352,13 +357,15 @@ $(BUILD)/bfx_top/reports/bumps.txt $(BUILD)/bfx_top/reports/bump_fingers.txt: $(
 # command at each level, partition first, and the project's own checks of
 # the final layouts; then ECO 1 on the release's top, its sign-off and the
 # own checks of its layout; then the compact top of release 2.0 on the same
-# partition, likewise. Every step runs even when an earlier one failed, and
+# partition, both levels of release 2.1 and ECO 2 on release 2.1's top,
+# likewise. Every step runs even when an earlier one failed, and
 # each prints its time. Only SIGNOFF PASS at every level and every own
 # check passing let the target pass.
 SIGNOFF_STEPS := layout level-bfx_carrier level-bfx_top own own-cases \
                  eco level-bfx_top_eco eco-own eco-own-cases \
                  compact level-bfx_top_compact compact-own compact-own-cases \
-                 spare level-bfx_carrier_spare level-bfx_top_spare spare-own spare-own-cases
+                 spare level-bfx_carrier_spare level-bfx_top_spare spare-own spare-own-cases \
+                 eco2 level-bfx_top_eco2 eco2-own eco2-own-cases
 
 signoff:
 	@passed=0; failed=0; \
@@ -415,6 +422,17 @@ signoff-spare-own: own-spare spare-check
 
 signoff-spare-own-cases: own-spare-cases spare-check-cases
 
+# ECO 2 on release 2.1's routed top, with its picture, and the synthesis of
+# the patched RTL that its sign-off proves it against
+signoff-eco2: eco2-layout eco2-synth eco2-picture
+
+# the sign-off of ECO 2 reads the patched sources and their synthesis
+signoff-level-bfx_top_eco2: eco2-sources eco2-synth
+
+signoff-eco2-own: own-eco2
+
+signoff-eco2-own-cases: own-eco2-cases
+
 # ---------------------------------------------------------------- continuous integration
 
 # The steps run in lanes side by side, the steps of a lane (joined by
@@ -428,9 +446,9 @@ signoff-spare-own-cases: own-spare-cases spare-check-cases
 # its time and outcome, and the last line counts the steps that passed and
 # failed. Every step runs even when another one failed.
 CI_FIRST_LANES := model,lock,function-carrier function-top
-CI_LANES       := function-top_eco flow,compact spare
+CI_LANES       := function-top_eco flow,compact spare function-top_eco2
 CI_STEPS       := model lock function-carrier function-top shared \
-                  function-top_eco flow compact spare
+                  function-top_eco flow compact spare function-top_eco2
 CI_LOGS        := $(BUILD)/ci
 
 ci:
@@ -474,6 +492,12 @@ ci-function-%:
 # the ECO's function checks run on the patched copy of the RTL and bench
 ci-function-top_eco: eco-sources
 
+# Release 2.2's function checks on its sources, and the refusal of its Q9
+# case on release 2.1's RTL
+ci-function-top_eco2: eco2-sources eco2-case-sources
+	$(SIGNOFF) run signoff/bfx_top_eco2.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top_eco2_function
+	$(MAKE) --no-print-directory eco2-q9-case
+
 ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
          $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case \
          $(BUILD)/bfx_carrier/check_gates.pass check-gates-case $(BUILD)/bfx_top/synth.v \
@@ -498,4 +522,4 @@ ci-spare: eco-sources $(SPARE_CARRIER)/place.def $(SPARE_TOP)/synth.v
 	  --out $(BUILD)/signoff/ci_top_spare_early
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bfx_top_compact bfx_carrier_spare bfx_top_spare)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bfx_top_compact bfx_carrier_spare bfx_top_spare bfx_top_eco2)
