@@ -332,3 +332,92 @@ R10   The south strip's rows under the     minor     None: both are within 25 um
       margins 21.1 and 22.3 um, not 18.3             every row point
       and 21.1 um
 ====  ===================================  ========  ======================================  ============================
+
+6. Delay-table wait (release 2.2)
+=================================
+
+The plan of the metal-only fix was worked through with concrete cases
+before its scripts were written. The planned change itself held in every
+case tried. The faults shown are in how it is built, routed, checked and
+tested, and are listed below with the fix and what covers each.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix                                     Covered by
+====  ===================================  ========  ======================================  ============================
+G1    A spare ``OAI21x1`` for each         serious   The term is written as ``next_pair !=   equivalence (sign-off and
+      carrier sends the fourth to an                 0``, whose decode already exists, with  own, two steps); the change
+      island 55 um away, through the                 a spare inverter only for the other     list (run 21) needs no
+      overflowed strip                               polarity                                spare
+G2    A busy term registered in a spare    serious   No spare flop is used                   equivalence; spare check
+      flop has no counterpart in the                                                         (no spare used, run 21)
+      synthesized RTL, so equivalence
+      fails
+G3    An incremental reroute moves         serious   Changed nets routed in a scratch        frozen check of V5 and
+      neighbours and clock trunks, and               session with every other net held as    above, clock tree, base
+      the frozen table reads no wires                special wiring, on M2 to M5, and        layers, 8 nets rerouted;
+                                                     spliced in; frozen layers and a goal    GDS layer comparison (run
+                                                     on the rerouted nets                    21)
+G4    Four-tone symbols let release        serious   The Q9 case uses streams that           Q9 case refused on release
+      2.1's write land, so the Q9 case               complete no tone, and must fail on      2.1's sources and final
+      passed there                                   release 2.1                             netlist (run 21)
+G5    The 7-cycle wait cannot be seen at   moderate  Probes in RTL runs hold the wait and    probes in all 12 runs, the
+      the ports, and neither can the Q10             see the collision; netlist runs hold    netlist bench (run 21)
+      collision                                      the port bound
+====  ===================================  ========  ======================================  ============================
+
+The changed design specification (section 14), the interface
+specification (sections 2.5 and 4) and the integration notes (section 10)
+were then given, with the requirements alone, to a reviewer who had no
+part in them. The faults shown are listed below with the fix made in the
+documents or the reason for none.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix or reason for none                  Covered by
+====  ===================================  ========  ======================================  ============================
+R1    The outcome of a start during        serious   Stated: such a start does not restart   probes (every wait of the 12
+      pairs 0 to 6 was not given, and                the send and is served by it, as in     runs at most 7 cycles);
+      with a restart the wait would have             release 1.0, so the term is never high  sos_errors, start on every
+      no bound                                       in 8 cycles in a row                    beat
+R2    Short symbols that complete tones    moderate  Reworded as cases worked, with the      existing runs on release 2.1
+      can bring starts about 6 cycles                mechanisms; no existing run waited      (probes, longest wait 7)
+      apart, faster than a send                      more than 7 cycles on release 2.1
+R3    The rotation capture cycle was       serious   Stated: capture in cycle 0 of the       sos_errors end rounds
+      given differently in sections 2.3              send, when pair 0 is on the bus, which  (egress and rotation word
+      and 14.2                                       reads the written table                 against the new delay)
+R4    "Symbol start" had no cycle          moderate  Cycles counted from the start edge, at  none (text)
+      reference                                      which ``slope_valid`` rises
+R5    The read-back bound had no access    moderate  Stated for one ``DELAY`` write ahead    sos_errors, netlist bench
+      sequence and was missing from                  of the read, and added to the           (32 read-backs each)
+      section 2.5                                    interface's acknowledge table
+R6    The engine wait and the              moderate  The wait is defined from the table       probes in all 12 runs;
+      ``next_pair`` relation had no                  request to the landing edge; the        equivalence with the
+      stated check                                   relation follows from the next-state    patched RTL
+                                                     functions and reset, stated
+R7    A write that reached two carriers    moderate  None: a ``DELAY`` write addresses one   none (text)
+      could never land                               entry of one carrier, now stated
+R8    Rerouting the decode nets on M2 to   moderate  None of them had wires above M5 in      frozen check, V5 and above
+      M5 could remove upper-layer wires              release 2.1, now stated                 (run 21)
+R9    Trimmed branches could leave         moderate  The trimmed branches reach M3 at most,  sign-off routing, drc and
+      floating upper-layer shapes, and a             and the net without a load is removed   lvs (run 21)
+      net without a load has no junction             with its wires, both stated
+R10   It was unclear which check holds     moderate  M1 is held by the GDS comparison of     GDS layer comparison (run
+      M1, and by what measure                        merged shapes; the frozen check holds   21)
+                                                     V5 and above
+R11   The integration notes called the     moderate  Corrected: capture patterns must be     none (text)
+      test patterns valid and the spare              simulated again, and the map gains a
+      map unchanged                                  column
+R12   Sections 14.2 and 14.3 named         minor     The write enable and what it drives     equivalence
+      different consumers of the term                are named in 14.2
+R13   The extent of the landing-write      minor     Stated: only the written entry          sos_errors end rounds
+      path was not given                             (pair-0 and other entries)
+R14   A carrier disabled during a send     minor     Stated in section 4.2: the send runs    none (unchanged from
+      had no stated outcome                          to its last pair                        release 1.1)
+R15   The Q9 and Q10 cases were not        minor     Defined in section 14.6, with the       Q9 refusal on release 2.1
+      defined, nor their result on                   refusal on release 2.1                  (sources and netlist)
+      release 2.1
+R16   The missed overflow could not        minor     Stated: it keeps release 2.1's figure   ``signoff/pending``
+      "hold" again                                   and is not measured again
+R17   No remedy was given for a rule or    minor     Stated: rerouting with other guides     sign-off drc and routing
+      antenna fault on the M2 to M5                  within M2 to M5; none was found         (run 21)
+      nets
+====  ===================================  ========  ======================================  ============================

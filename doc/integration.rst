@@ -484,3 +484,52 @@ A fix follows the rules below.
   places, fill included, and the front-end layers, V0 and M1. A fix
   changes V1 and the signal layers above it, M2 to M6 in a partition and
   M2 to M7 in the top. M8 and M9 carry power only.
+
+10. Release 2.2
+===============
+
+10.1 Hand-off
+-------------
+
+Release 2.2 is release 2.1 with one functional fix, the bound on how long
+a ``DELAY`` write can wait (design specification, section 14). It is made
+on release 2.1's top in wires and vias alone, and the partition is release
+2.1's, unchanged. ``make handoff-eco2`` builds the views from a clean
+checkout into ``build/handoff_eco2/``, in the folders and with the views of
+section 9.1, and adds the two files below in ``eco/``.
+
+======================  ===================================================================
+File                    Content
+======================  ===================================================================
+``change_list.tsv``     one line per pin of the change: carrier, kind (``source`` for the
+                        decode net's driver, ``move`` for a pin moved to it, ``open`` for a
+                        buffer output left open, ``spare`` for a spare pin), instance, pin,
+                        old net, new net and the distance in nm from the pins' middle
+``mask_layers.txt``     every GDS layer of the top with its shape counts in releases 2.1
+                        and 2.2 and the area of their difference, and the list of layers
+                        whose shapes differ
+======================  ===================================================================
+
+The top's spare map gains a column ``used`` that marks the spares that the
+change took. Release 2.2 uses none.
+
+10.2 Changes from release 2.1
+-----------------------------
+
+Nothing changes at the block's boundary, in the partition or in the base
+layers. The integrator sees the changes below.
+
+- A ``DELAY`` write now waits at most 7 core cycles, whatever the ingress
+  does, so a carrier's bad ingress stream can no longer stop the register
+  port (interface specification, section 4.2).
+- The top's netlist moves six pins of four carriers' delay-table logic to
+  other existing nets, and leaves one buffer's output open. No cell is
+  added, removed, moved or resized, so the scan chains, their order and the
+  partition views of release 2.1 stay valid. Capture patterns that load the
+  slope registers and the delay entries expect other values, so test
+  patterns must be simulated again on the netlist of release 2.2. The spare
+  map keeps its cells and gains the ``used`` column.
+- The top's parasitics, timing models and GDS are new. The masks that
+  differ from release 2.1 are those of V1 to V4 and M2 to M5 at most, as
+  ``mask_layers.txt`` lists them. The front-end layers, V0, M1, V5 and every
+  layer above stay as in release 2.1.

@@ -353,7 +353,9 @@ before it. The acknowledge delays are given below, counted from the first
    * - read, queue empty
      - at most 20 cycles
    * - read behind queued writes
-     - once those writes and the read have been carried out
+     - once those writes and the read have been carried out; behind one
+       ``DELAY`` write, at most 22 cycles in release 2.2, because the
+       write waits at most 7 core cycles at the table (section 4.2)
    * - any access while the core is down
      - once the core is up again (section 4.3)
 
@@ -629,8 +631,21 @@ below.
      - takes effect at the next fetch point (section 3.4)
    * - delay-table write to carrier ``c`` while carrier ``c``'s slopes are
        being sent (8 cycles after a symbol start)
-     - the write waits until the send is complete, so the symbol uses the
-       table as it stood at its start
+     - release 2.2: the write waits while pairs 0 to 6 are sent, at most 7
+       core cycles whatever the ingress does, and lands at the edge that
+       ends pair 7, so the finishing symbol uses the table as it stood at
+       its start. A symbol that starts at that edge uses the new delay for
+       all its pairs and its rotation. Releases 1.0 to 2.1: the write waits
+       until the send is complete, and sends that follow one another
+       without a gap (a start in every pair-7 cycle) hold it and the
+       register port for as long as they last
+   * - symbol start of carrier ``c`` while carrier ``c``'s slopes are being
+       sent
+     - the send in progress is not restarted and serves the symbol; a start
+       in the cycle of the send's last pair begins a new send at the next
+       edge
+   * - carrier ``c`` disabled while its slopes are being sent
+     - the send runs to its last pair; a ``DELAY`` write waits as above
    * - ``ROT_MAX`` write while a carrier's slopes are being sent
      - the symbol keeps the ``ROT_MAX`` that stood at its start
    * - BIST start while a carrier is enabled or the BIST is busy

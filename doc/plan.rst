@@ -1553,3 +1553,228 @@ One ``make signoff`` from a clean checkout builds and signs off releases
 ``bfx_top_eco``, ``bfx_top_compact``, and ``bfx_carrier_spare`` and
 ``bfx_top_spare``. The layouts of releases 1.0, 1.1 and 2.0 are rebuilt to
 the byte.
+
+14. Release 2.2: delay-table wait
+=================================
+
+Release 2.2 is release 2.1 with one functional fix, made in wires and vias
+alone on release 2.1's signed-off top. The partition is release 2.1's,
+unchanged, and the top keeps every cell in its place. The level is
+``bfx_top_eco2``.
+
+14.1 Fault
+----------
+
+A ``DELAY`` write to carrier ``c`` reaches the delay table as a request
+that waits while the carrier is busy. In release 2.1 the carrier counts as
+busy whenever ``slope_valid[c]`` is high, which covers all 8 pairs of a
+slope send. A symbol start in the cycle of pair 7 begins the next send at
+once, so the busy term can stay high without a break. An ingress stream
+that completes no tone and brings a start at least every 8 cycles keeps it
+high for as long as the stream lasts. Two such streams are ``ing{c}_sos``
+high on every beat (a start in every accepted beat) and beats with
+``ing{c}_sos`` 8 cycles apart with no second beat. Each start is flagged
+in ``ERROR[c]``, but the write never lands, the register queue stops behind
+it, and the port stops for all four carriers until ``rst_n``.
+
+Streams of short symbols that complete tones did not block in the cases
+worked. A start meets the previous symbol's tone 0 still in the FIFO and
+ingress holds it (interface specification, section 4.1), and one-tone
+symbols back up behind the sequencer's first-group fetch, so such streams
+leave cycles between sends. In every existing testbench run, short symbols
+included, no delay write waited more than 7 cycles on release 2.1 either.
+
+Cycles below are counted from the start edge, the clock edge at which the
+carrier's ``slope_valid`` rises. Pair ``j`` is then on the slope bus in the
+cycle that begins ``j`` edges later, and a send holds the bus for cycles 0
+to 7. A start that arrives while pairs 0 to 6 are sent does not restart the
+send. It is served by the send in progress, as in release 1.0, so only a
+start in the cycle of pair 7 begins a new send at the next edge.
+
+14.2 Change
+-----------
+
+The carrier is busy for its table entries in pairs 0 to 6 of a send only.
+The patch gives ``bfx_delay_slope`` the output
+
+.. code-block:: systemverilog
+
+   assign carrier_busy = (next_pair != 3'd0);
+
+and the delay table takes it in place of ``slope_valid`` in its write
+enable. That enable also drives the landing-write path of the slope
+registers and the register engine's completion of the write, so these
+take the new term with it. A ``DELAY`` write addresses one entry of one
+carrier. The register ``next_pair`` holds ``slope_valid ? slope_pair + 1 :
+0`` (3 bits) in every state after reset. ``rst_n`` clears ``slope_valid``,
+``slope_pair`` and ``next_pair`` together, and from any state the next
+values of the three registers satisfy the relation. So the term equals
+``slope_valid && slope_pair != 7``. It is high in cycles 0 to 6 of a send
+and low in cycle 7 and in idle cycles, so it is never high in 8 cycles in
+a row. The decode ``next_pair == 0`` already exists in the netlist for the
+``ROT_MAX`` snapshot.
+
+A write that meets a send now lands at the edge that ends pair 7 at the
+latest. The table stays consistent with every reader:
+
+- The finishing send is not affected. Its pair 7 left at the edge that
+  began the pair-7 cycle, its rotations were captured in the cycle of pair
+  0, and its ``ROT_MAX`` snapshot was taken at its start.
+- A send that begins at the landing edge forms its pair 0 in the pair-7
+  cycle of the previous send, where ``next_pair`` is 0. The landing-write
+  path (``bypass_valid``) replaces only the written entry in it, so a write
+  to subarray 0 or 8 reaches pair 0 and any other write leaves pair 0 to
+  the table, as a start in an idle cycle with a write landing at its edge
+  already does. Its later pairs read the written table, and so does its
+  rotation capture, which takes place in cycle 0 of the send, the cycle in
+  which pair 0 is on the bus. The symbol uses the new delay throughout.
+- The ``ROT_MAX`` snapshot is taken in the same cycle from the register,
+  so it does not depend on the delay write.
+
+A write therefore waits at most 7 core cycles at the engine, whatever the
+ingress does. The wait is counted from the cycle in which the engine's
+table request is high to the edge at which the table is written, while the
+core is up. In ordinary traffic, with starts 8,920 cycles apart, a write
+that meets a send lands one cycle earlier than in release 2.1, and nothing
+at the egress, rotation or slope ports changes. The function is release
+1.1's with this change.
+
+14.3 Netlist change
+-------------------
+
+The patched RTL is synthesized as the reference for equivalence, and the
+change to release 2.1's netlist is derived from the patch by query. For
+each carrier, the script finds the loads of the ``slope_valid`` register
+and of its buffers that feed only the table's write cone (the delay
+entries, the landing-write path of the slope registers and the register
+engine). It also finds every net whose function of the three ``next_pair``
+registers is ``next_pair == 0`` or ``next_pair != 0``. The busy register's
+output is its complement, as the scan flops have a QN output only, and in
+every carrier the loads take that complement, so a ``next_pair == 0`` net
+serves them without an inverter. Of the decode nets, the one with the
+strongest driver for its distance to the loads is taken. A spare inverter
+from the islands beside the delay tables (``south11``, ``corner1``) would
+be used only for the other polarity, so release 2.2 uses no spare cell.
+
+The change list of release 2.1's netlist is given below. A buffer of the
+busy register that drove only a moved pin is left with its output open and
+stays in place.
+
+=======  ==================  ==============================  ==================  ================
+Carrier  Decode net, driver  Pins moved                      Net that lost them  Distance to pins
+=======  ==================  ==============================  ==================  ================
+0        ``net18031``,       ``remap10489/A``,               ``_04790_``         38 um
+         ``load_slew18573``  ``remap10496/A2``
+1        ``_10679_``,        ``remap10490/B``                ``net17259`` (the   85 um
+         ``_24790_``                                         buffer
+                                                             ``load_slew17801``
+                                                             left open)
+2        ``net3652``,        ``remap10497/B``,               ``net17260``        64 um
+         ``rebuffer3652``    ``remap10527/A2``
+3        ``_08658_``,        ``remap10498/B``                ``net735``          38 um
+         ``_22769_``
+=======  ==================  ==============================  ==================  ================
+
+No cell is added, removed, moved or resized and no register is added. No
+spare flop is used: a busy term registered in a spare flop would have no
+counterpart register in the synthesized RTL.
+
+14.4 Routing and layers
+-----------------------
+
+The router moves neighbouring nets and clock trunks in an incremental run
+on a routed database, whatever their wire type. So the connections are
+made on release 2.1's database and written as DEF, and the changed nets
+are routed in a scratch session read from that DEF, in which every other
+routed net is made special with its shapes as special wires. The four
+decode nets are routed there again on M2 to M5. A net that only lost pins
+keeps its wires, less the via on each lost pin and the wire from it up to
+the first junction, on M2 to M5 only. Any part of such a branch on M6 or
+above is left in place and ends open. The routed wiring of the decode nets
+is then spliced into the edited DEF, and the final stage extracts the
+result. Carrier 1's egress bus and the clock leaves in the southeast corner
+keep their wires. In release 2.1 none of the decode nets has a wire or via
+above M5, and the branches trimmed from the nets that lost pins reach M3
+at most. ``net17259`` loses its only load and is removed with its wires.
+A rule or antenna fault on a rerouted net would be mended by routing it
+again with other guides, within M2 to M5. Sign-off's rule and connection
+checks found none.
+
+================================  =============================================
+Layers                            In release 2.2
+================================  =============================================
+front-end layers, V0 and M1       kept: every cell, tap and fill in its place
+V1 to V4, M2 to M5                changed on the eight nets of the change list
+V5, M6 to M9, V6 to V9, Pad       kept
+================================  =============================================
+
+The V1 vias that land on moved pins change with their nets. Their lower
+enclosure lies on the pin's own M1 shape, so the M1 mask is unchanged when
+its merged shapes are compared.
+
+14.5 Targets
+------------
+
+Every target of release 2.1 holds. Its missed global-route overflow stays
+as release 2.1's figure, since the placement and the routes outside the
+change are kept, and it is not measured again. The targets of release 2.2
+are listed below.
+
+============================================  ======================================  =================
+Target                                        Limit                                   Checked by
+============================================  ======================================  =================
+cells added, removed, moved and resized       0                                       sign-off
+cells, fill, clock tree, ports, pins, pin     as release 2.1                          sign-off
+order, outline
+wires and vias of V5 and above                as release 2.1                          sign-off
+GDS layers whose merged shapes differ from    V1 to V4 and M2 to M5 at most, so M1    project script
+release 2.1's                                 and the front-end layers unchanged
+nets rerouted                                 the 8 nets of the change list           sign-off
+delay write wait at the engine                7 core cycles, whatever the ingress     testbench
+                                              does
+read-back after one delay write, at the       the read bound of an empty queue plus   testbench,
+ports                                         2 ``reg_clk`` cycles (22 cycles)        netlist runs
+setup at SS, hold at SS and FF, every mode    0 or more, both levels and flat         sign-off, script
+``symbol_cycles``, ``latency_cycles``,        6,336, 26 at most, 12,500 at most       testbench
+``reload_cycles``
+coverage and mutants                          at least release 1.1's                  sign-off
+============================================  ======================================  =================
+
+14.6 Flow and sign-off
+----------------------
+
+The ECO stage starts from release 2.1's final top, and each of its steps
+(change list, connections, trim, scratch routing, splice, final) is redone
+only when its inputs change. The sign-off configuration of ``bfx_top_eco2``
+includes the locked limits of ``bfx_top`` and ``bfx_top_compact``, and its
+frozen check holds the base layers, the clock tree, the ports, pins, pin
+order and outline, and the wires and vias of V5 and above against release
+2.1's final top. M1 is held by the comparison of the two GDS instead,
+because the command counts each V1 via as an M1 shape of its net. The goals
+hold the cells added, removed, moved and resized at 0 and the rerouted nets
+to the change list. Equivalence is proved against the synthesis of the
+patched RTL, by the command in one step and by the project's check in two
+(the patched RTL against its synthesis, and that synthesis against the
+final netlist).
+
+Every own check of release 2.1 runs on the ECO's layout, and the spare
+check lists the spares used (none) as connected and the rest as tied.
+
+The Q9 case drives the two blocking streams of section 14.1 on one carrier
+at a time, each for longer than the read-back, and makes a ``DELAY`` write
+and its read-back to a pair-0 entry and to another entry, with the stream's
+phase swept over the 8 cycles of a send. Further rounds end the stream with
+a short symbol at offsets that make the write land idle, at the end of a
+send and at a start edge, and check egress and the rotation word against
+the old or new delay. Each read-back must return its value within 22
+``reg_clk`` cycles. On release 2.1 it does not, and the run fails. The Q10
+case sweeps a W1C write of ``ERROR[0]`` over the cycles around the set of
+the same bit, and the bit must read set from the meeting on. In RTL runs,
+probes bound into the design hold every table wait in every run to 7
+cycles and see the landings at a start edge, at a send's end and the Q10
+collision, and the sign-off's testbench, which may not reach inside the
+design, runs the cases without them. A netlist bench repeats both cases at
+the ports of the final netlists of releases 2.1 (Q9 refused) and 2.2. The
+egress and rotation traces of the 12 existing runs must equal release
+2.1's. The layer-by-layer comparison of the GDS must find merged shapes
+changed on V1 to V4 and M2 to M5 only, and it refuses release 2.0's top.
