@@ -309,10 +309,13 @@ handoff_eco_copies := $(if $(HANDOFF_ECO_CHANGES),$(HANDOFF_DIR)/eco/change_list
 $(if $(HANDOFF_ECO_CHANGES),$(eval $(call handoff_copy,$(HANDOFF_DIR)/eco/change_list.tsv,$(HANDOFF_ECO_CHANGES),$(HANDOFF_ECO_CHANGES))))
 $(if $(HANDOFF_ECO_MASKS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/eco/mask_layers.txt,$(HANDOFF_ECO_MASKS),$(HANDOFF_ECO_MASKS))))
 
-handoff_eco_list = $(if $(HANDOFF_ECO_CHANGES),$(handoff_newline)eco/change_list.tsv | $(HANDOFF_ECO_CHANGES) of flow/eco2_change.py, copied | \
-                     each pin moved and each output left open, with its old and new net and the decode net's driver\
-                     $(handoff_newline)eco/mask_layers.txt | $(HANDOFF_ECO_MASKS) of flow/mask_diff.py, copied | \
-                     every GDS layer against the release before, with the layers whose shapes differ)
+define handoff_eco_lines
+
+eco/change_list.tsv | $(HANDOFF_ECO_CHANGES) of flow/eco2_change.py, copied | each pin moved and each output left open, with its old and new net and the decode net's driver
+eco/mask_layers.txt | $(HANDOFF_ECO_MASKS) of flow/mask_diff.py, copied | every GDS layer against the release before, with the layers whose shapes differ
+endef
+
+handoff_eco_list = $(if $(HANDOFF_ECO_CHANGES),$(handoff_eco_lines))
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
                    $(addprefix $(HANDOFF_DIR)/$(level)/,$(level).gds $(level).lef $(level).v $(level)_logical.v \
