@@ -1,16 +1,125 @@
 ..
    ==========================================================================
-   release.rst : releases 2.1, 2.0, 1.1 and 1.0 of vinita-bfx
+   release.rst : releases 2.2, 2.1, 2.0, 1.1 and 1.0 of vinita-bfx
    ==========================================================================
 
 ========================
 vinita-bfx releases
 ========================
 
-1. Release 2.1
+1. Release 2.2
 ==============
 
 1.1 Contents
+------------
+
+Release 2.2 is release 2.1 with one functional fix, a bound on how long a
+``DELAY`` write can wait at the delay table (design specification, section
+14), made in wires and vias alone on release 2.1's signed-off top. Its
+partition is release 2.1's ``bfx_carrier_spare``, unchanged, and its top is
+the level ``bfx_top_eco2``, whose files keep the name ``bfx_top``. The
+layout is that of run 21, from the layout files of commit e3f3a72, and
+``make handoff-eco2`` writes its views with the change list and the list of
+mask layers (integration notes, section 10).
+
+In release 2.1 a ``DELAY`` write to a carrier waits while the carrier's
+slopes are sent, in all 8 pairs, and a start in the cycle of pair 7 begins
+the next send at once. An ingress stream that completes no tone and brings
+a start at least every 8 cycles, such as ``ing{c}_sos`` high on every beat,
+therefore holds the write for as long as it lasts, and the register port
+stops for all four carriers until ``rst_n``. Release 2.2 counts the carrier
+as busy in pairs 0 to 6 only, so a write waits at most 7 core cycles
+whatever the ingress does.
+
+The sign-off command ended SIGNOFF PASS on ``bfx_top_eco2`` and ``signoff
+run --release`` passed with nothing open (run 21). Every own check of
+release 2.1 passed on the new layout, and so did the checks of the fix:
+the Q9 case fails on release 2.1's sources and final netlist and passes on
+release 2.2's, the Q10 case passes, the egress and rotation traces of the
+12 existing testbench runs equal release 2.1's, and the GDS differs from
+release 2.1's in V1 to V4 and M2 to M5 alone.
+
+1.2 Changes
+-----------
+
+The changes from release 2.1 are listed below.
+
+- The delay table takes ``next_pair != 0`` in place of ``slope_valid`` as
+  its busy term, which equals ``slope_valid && slope_pair != 7``. A write
+  that meets a send lands at the edge that ends pair 7, and a symbol that
+  starts at that edge uses the new delay for all its pairs and its
+  rotation.
+- In the top's netlist six pins of the four carriers' write logic move from
+  the busy register's nets to the existing ``next_pair == 0`` decode nets,
+  which have the right polarity, so no spare cell is used. One buffer that
+  drove only a moved pin is left with its output open. No cell is added,
+  removed, moved or resized.
+- The four decode nets are routed again on M2 to M5 in a session with every
+  other net held, three nets lose the wires to their moved pins, and one
+  net with no load left is removed: 8 nets in all, with 73 um more wire on
+  M2, 16 um on M3, 95 um on M4 and 15 um on M5, and 101 more vias.
+- The testbench gains the Q9 and Q10 cases in its ``sos_errors`` run, with
+  probes for the simulator's RTL runs, a netlist bench of both cases, and a
+  trace comparison of the existing runs with release 2.1's.
+- ``make ci`` gains the function checks of release 2.2's sources and the
+  refusal of the Q9 case on release 2.1's RTL.
+
+1.3 Figures
+-----------
+
+The main figures of release 2.2 are listed below with those of release
+2.1. All of release 2.2's come from run 21, layout of commit e3f3a72.
+
+==========================================  ======================  ======================  ====================
+Figure                                      Release 2.1 (run 17)    Release 2.2 (run 21)    Limit
+==========================================  ======================  ======================  ====================
+cells added, removed, moved, resized        -                       0, 0, 0, 0              0
+nets rerouted                               -                       8                       8 (change list)
+spare cells used                            -                       0                       -
+setup slack, SS, top                        +58.1 ps                +58.1 ps                0
+hold slack, top                             +16.4 ps                +16.4 ps                0
+worst changed path, SS setup, top           +91.1 ps (before)       +48.4 ps                0
+flat setup, SS                              +18.9 ps                +18.9 ps                0
+flat hold, SS shift, and FF                 +25.9 ps, +12.0 ps      +25.9 ps, +12.0 ps      0
+clk insertion and spread, both levels (SS)  523.2 ps, 70.0 ps       523.2 ps, 70.0 ps       595 ps, 100 ps
+peak-run power (SS)                         161.5 mW                161.5 mW                -
+IR drop at peak, sign-off, top              1.62%, 1.58%            1.62%, 1.58%            1.8%
+IR drop at 1.25 times peak, both levels     2.56%, 2.45%            2.56%, 2.45%            3%
+SLVT share of the whole design              9.71%                   9.71%                   28%
+delay write wait at the engine              unbounded (Q9)          7 cycles (probes)       7 cycles
+read-back after a delay write (Q9 case)     not returned            5 ``reg_clk`` cycles    22 cycles
+reload_cycles, symbol_cycles, latency       8,709, 6,336, 23        8,709, 6,336, 23        12,500, 6,336, 26
+coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%; 93.3%,    at least release
+                                            100%                    100%                    1.1's
+==========================================  ======================  ======================  ====================
+
+IR drop figures give VDD first and VSS second. The changed paths are
+reported before and after in the record of run 21.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 2.1 still hold, the global-route overflow of
+its top and the flat hold aim at FF included, since the placement and
+every route outside the change are kept. The following are added.
+
+- The 7-cycle wait is held by probes in the simulator's RTL runs. The
+  sign-off command's testbench may not reach inside the design, so its
+  runs, and the netlist runs, hold only the read-back bound at the ports.
+- The sign-off command counts each V1 via as an M1 shape of its net, so M1
+  is not in its frozen layers. The layer-by-layer comparison of the GDS
+  holds M1 instead.
+- The trimmed nets keep their upper-layer wires, and the branches removed
+  from them reach M3 at most.
+- Test patterns must be simulated again on release 2.2's netlist, because
+  the delay-table write logic takes other nets.
+- The two mutants of release 1.1 that survive the bench survive here too,
+  both argued equivalent in the record of run 07.
+
+2. Release 2.1
+==============
+
+2.1 Contents
 ------------
 
 Release 2.1 is release 2.0 with spare cells designed into both levels, so
@@ -37,7 +146,7 @@ at every level with every own check passing, and it rebuilt the layouts of
 releases 1.0, 1.1 and 2.0 equal to run 15's and those of release 2.1 equal
 to run 17's, to the byte.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 2.0 are listed below.
@@ -68,7 +177,7 @@ The changes from release 2.0 are listed below.
   steps in lanes side by side: 9 steps in 11.4 minutes from a clean clone
   of commit 4fa8a7b, against 24.3 minutes for 8 steps one after another.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 2.1 are listed below with those of release
@@ -90,7 +199,7 @@ clock slew at TT, register pins             44.9 ps                 33.2 ps     
 peak-run power (SS)                         160.0 mW                161.5 mW                -
 IR drop at peak, sign-off, top              1.60%, 1.57%            1.62%, 1.58%            1.8%
 IR drop at 1.25 times peak, both levels     2.54%, 2.43%            2.56%, 2.45%            3%
-SLVT share of the whole design              7.34%                   9.71%                   28%
+SLVT share of the whole design              7.34%                   9.71% (run 20)          28%
 global-route overflow, top, routing stage   20 tracks               10 tracks               0 tracks
 spare distance, partition and top           -                       15.9 um, 24.0 um        17 um, 25 um
 reload_cycles, symbol_cycles, latency       8,709, 6,336, 23        8,709, 6,336, 23        12,500, 6,336, 26
@@ -100,7 +209,18 @@ coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%
 
 IR drop figures give VDD first and VSS second.
 
-1.4 Known limitations
+The SLVT share rose from 7.34% to 9.71% because of the partition's setup
+repair before detailed routing, which resizes every cell for slack and
+area (run 20). In release 2.0 it began with no failing endpoint and moved
+SLVT cells to other flavours, 922 net in each partition copy. In release
+2.1 one SRAM address input missed by 3.1 ps on the global-route estimate,
+and the same repair kept and added SLVT cells, 113 net in each copy. The
+difference of 1,035 cells a copy is the cause of the 971 more in the final
+count, since placement gave 181 fewer and the clock-tree stage 113 more,
+and the top adds 195 for 4,079 in the whole design. No spare or clock-tree
+cell is SLVT.
+
+2.4 Known limitations
 ---------------------
 
 The limitations of release 2.0 below still hold, except the shift-mode
@@ -127,10 +247,10 @@ hold margin and the flat hold at SS. The following are added.
 - The spare check reads cells, pins and nets, not wires. The final DEFs
   hold no M1 wire in any signal net.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.0 is a derivative of release 1.1 on a smaller outline, as it is
@@ -156,7 +276,7 @@ gates on constraints, macros and supplies, the bump sources and the
 equivalence of the placed netlist with the patched RTL. Each check's bad
 case was refused on the compact layout.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -174,7 +294,7 @@ The changes from release 1.1 are listed below.
   490.3 ps, within the 595 ps limit.
 - The RTL, testbench and patches are release 1.1's, unchanged.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of release 2.0 are listed below with the run that gave
@@ -208,7 +328,7 @@ link from ``u_reg_engine.rot_max[5]`` into ``u_reg_front.reg_rdata[6]/SI``,
 where the front end is clocked about 19 ps after the core registers beside
 it.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The limitations of releases 1.1 and 1.0 below still hold, except the
@@ -236,10 +356,10 @@ slack at SS. The following are added.
 - The peak-run activity of release 1.1's hand-off is stamped with the
   frozen ``tb/activity_names.py``, not the patched copy that made it.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 is release 1.0 with ECO 1, posted register writes, as it is
@@ -264,7 +384,7 @@ netlist scan shift through all 20 chains, the four-state reset run and the
 BIST of the 20 SRAMs through the TAP, the floorplan and gates checks, and
 the frozen table against the ECO's cell report.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -284,7 +404,7 @@ The changes from release 1.0 are listed below.
   patches in ``eco/``, which make applies to copies in the build folder,
   and a scripted layout stage on the release's routed top.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of release 1.1 are listed below with the run that gave
@@ -309,7 +429,7 @@ cells added and moved by the ECO            -                       1,736, 0 (ru
 IR drop figures give VDD first and VSS second. Release 1.0's reload figure
 is the release 1.1 testbench's reload run on the release 1.0 RTL.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 The limitations of release 1.0 below still hold, except the weight reload
@@ -333,10 +453,10 @@ are added or changed.
 - Two mutants of the patched design survive the bench, both among the
   seven of release 1.0 that are argued equivalent in the record of run 07.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 is the frequency-domain beam expander as it is handed to chip
@@ -355,7 +475,7 @@ levels, clock slew, SLVT share, IR drop at 1.25 times peak with maps, the
 equivalence of both placed netlists, the netlist scan, reset and BIST runs,
 the floorplan and scan checks and the bump sources.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of run 09 are listed below.
@@ -379,7 +499,7 @@ die area, top and partition                 100,000 and 13,368 um2      100,000 
 
 IR drop figures give VDD first and VSS second.
 
-4.3 Known limitations
+5.3 Known limitations
 ---------------------
 
 The limitations below are known at release.

@@ -49,6 +49,10 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 19   bfx_top_compact  4fa8a7b   sign-off    +32.8       0           +9.7   20        0    86,250 die
 19   bfx_carrier_sp   4fa8a7b   sign-off    +17.0       0           +16.6  0         0    13,368 die
 19   bfx_top_spare    4fa8a7b   sign-off    +58.1       0           +16.4  10        0    86,250 die
+20   bfx_*_spare      4fa8a7b   analysis    -           -           -      -         -    SLVT by stage
+21   bfx_top_eco2     e3f3a72   routing     -15.5       -150.9      +16.9  -         -    86,250 die
+21   bfx_top_eco2     e3f3a72   routing     +46.2       0           +16.9  -         1    86,250 die
+21   bfx_top_eco2     e3f3a72   sign-off    +58.1       0           +16.4  10        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -58,8 +62,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``10_egress_budget.rst``, ``11_eco.rst``, ``12_release_1_1.rst``,
 ``13_compact_placement.rst``, ``14_compact_signoff.rst``,
 ``15_release_2_0.rst``, ``16_spare_placement.rst``,
-``17_spare_signoff.rst``, ``18_partition_hold.rst`` and
-``19_release_2_1.rst``. Runs 04
+``17_spare_signoff.rst``, ``18_partition_hold.rst``,
+``19_release_2_1.rst``, ``20_slvt_share.rst`` and ``21_eco2.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
@@ -77,5 +81,12 @@ southeast corner, and run 17 signed them off. Run 18 raised the
 partition's hold repair margin and was rejected, since the top's new clock
 tree broke its clock-path slew limit. Run 19 is one clean ``make signoff``
 of the four releases, which rebuilt the layouts of runs 15 and 17 to the
-byte. ``bfx_carrier_sp`` stands
+byte. Run 20 read the stage files of releases 2.0 and 2.1 for the cause of
+the higher SLVT share. Run 21 is ECO 2 on release 2.1's top: its first
+change list missed setup on carrier 1 and failed the frozen upper layers,
+its second left one router fault, and the third was signed off. Its
+routing rows are the final stage's timing at the top with the partition
+views and the scratch router's faults, and its overflow is release 2.1's,
+not measured again. Its first two rows ran earlier versions of the scripts
+of commit e3f3a72. ``bfx_carrier_sp`` stands
 for ``bfx_carrier_spare``.
