@@ -111,6 +111,9 @@ every route outside the change are kept. The following are added.
   holds M1 instead.
 - The trimmed nets keep their upper-layer wires, and the branches removed
   from them reach M3 at most.
+- The sign-off DRC runs on 175 of the top's 874 windows, which the command
+  draws. Whether they cover the changed nets is not known. The router
+  checked those nets against every other shape and ended with no fault.
 - Test patterns must be simulated again on release 2.2's netlist, because
   the delay-table write logic takes other nets.
 - The two mutants of release 1.1 that survive the bench survive here too,

@@ -146,5 +146,8 @@ traces of the 12 existing runs    equal to release 2.1's, 3.8 million samples; a
 ================================  ================================================================
 
 Not checked: the wait bound beyond the runs, which rests on the next-state
-argument of section 14.2; capture patterns on the new netlist; a clean
-``make signoff`` of releases 1.0 to 2.2, which this run did not make.
+argument of section 14.2; capture patterns on the new netlist; whether the
+175 of 874 windows that the sign-off DRC drew cover the changed nets (the
+scratch router checked them against every held shape and ended with no
+fault); a clean ``make signoff`` of releases 1.0 to 2.2, which this run did
+not make.
