@@ -492,11 +492,12 @@ ci-function-%:
 # the ECO's function checks run on the patched copy of the RTL and bench
 ci-function-top_eco: eco-sources
 
-# Release 2.2's function checks on its sources, and the refusal of its Q9
-# case on release 2.1's RTL
+# Release 2.2's function checks on its sources, the refusal of its Q9 case
+# on release 2.1's RTL, and the proof of the wait bound with its refusal of
+# release 2.1's busy term
 ci-function-top_eco2: eco2-sources eco2-case-sources
 	$(SIGNOFF) run signoff/bfx_top_eco2.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top_eco2_function
-	$(MAKE) --no-print-directory eco2-q9-case
+	$(MAKE) --no-print-directory eco2-q9-case eco2-wait-proof eco2-wait-proof-case
 
 ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
          $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case \

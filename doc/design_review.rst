@@ -374,10 +374,10 @@ documents or the reason for none.
 ====  ===================================  ========  ======================================  ============================
 Case  Failing case                         Severity  Fix or reason for none                  Covered by
 ====  ===================================  ========  ======================================  ============================
-R1    The outcome of a start during        serious   Stated: such a start does not restart   probes (every wait of the 12
-      pairs 0 to 6 was not given, and                the send and is served by it, as in     runs at most 7 cycles);
-      with a restart the wait would have             release 1.0, so the term is never high  sos_errors, start on every
-      no bound                                       in 8 cycles in a row                    beat
+R1    The outcome of a start during        serious   Stated: such a start does not restart   proof of the bound, refused
+      pairs 0 to 6 was not given, and                the send and is served by it, as in     for release 2.1's term;
+      with a restart the wait would have             release 1.0, so the term is never high  probes (every wait of the 12
+      no bound                                       in 8 cycles in a row                    runs at most 7 cycles)
 R2    Short symbols that complete tones    moderate  Reworded as cases worked, with the      existing runs on release 2.1
       can bring starts about 6 cycles                mechanisms; no existing run waited      (probes, longest wait 7)
       apart, faster than a send                      more than 7 cycles on release 2.1
@@ -389,10 +389,10 @@ R4    "Symbol start" had no cycle          moderate  Cycles counted from the sta
 R5    The read-back bound had no access    moderate  Stated for one ``DELAY`` write ahead    sos_errors, netlist bench
       sequence and was missing from                  of the read, and added to the           (32 read-backs each)
       section 2.5                                    interface's acknowledge table
-R6    The engine wait and the              moderate  The wait is defined from the table       probes in all 12 runs;
-      ``next_pair`` relation had no                  request to the landing edge; the        equivalence with the
-      stated check                                   relation follows from the next-state    patched RTL
-                                                     functions and reset, stated
+R6    The engine wait and the              moderate  The wait is defined from the table       proof of the bound with
+      ``next_pair`` relation had no                  request to the landing edge; the        every input free; probes in
+      stated check                                   relation follows from the next-state    all 12 runs; equivalence
+                                                     functions and reset, stated             with the patched RTL
 R7    A write that reached two carriers    moderate  None: a ``DELAY`` write addresses one   none (text)
       could never land                               entry of one carrier, now stated
 R8    Rerouting the decode nets on M2 to   moderate  None of them had wires above M5 in      frozen check, V5 and above

@@ -1611,8 +1611,10 @@ carrier. The register ``next_pair`` holds ``slope_valid ? slope_pair + 1 :
 values of the three registers satisfy the relation. So the term equals
 ``slope_valid && slope_pair != 7``. It is high in cycles 0 to 6 of a send
 and low in cycle 7 and in idle cycles, so it is never high in 8 cycles in
-a row. The decode ``next_pair == 0`` already exists in the netlist for the
-``ROT_MAX`` snapshot.
+a row. A proof by k-induction on ``bfx_delay_slope`` with every input free
+holds this bound, and the same proof finds a counterexample for release
+2.1's term. The decode ``next_pair == 0`` already exists in the netlist for
+the ``ROT_MAX`` snapshot.
 
 A write that meets a send now lands at the edge that ends pair 7 at the
 latest. The table stays consistent with every reader:

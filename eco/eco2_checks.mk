@@ -3,6 +3,7 @@
 # ============================================================================
 
 .PHONY: own-eco2 own-eco2-cases eco2-mask-case eco2-equivalence-case eco2-spare-case own-eco2-traces \
+        eco2-wait-proof eco2-wait-proof-case own-eco2-wait-proof own-eco2-case-wait-proof \
         own-eco2-timing own-eco2-ir own-eco2-scan own-eco2-reset own-eco2-mbist \
         own-eco2-floorplan own-eco2-gates own-eco2-bumps own-eco2-equivalence own-eco2-spares \
         own-eco2-masks own-eco2-delay-wait eco2-picture
@@ -123,6 +124,32 @@ eco2-equivalence-case: $(ECO2_BUILD)/synth_reference.v $(SPARE_TOP)/final.v
 	  status=$$?; tail -1 $(ECO2_OWN)/cases/equivalence.log; test $$status -ne 0
 	grep -q "Verdict: NOT-EQUIVALENT" $(ECO2_OWN)/cases/equivalence.log
 
+# ---------------------------------------------------------------- wait bound
+
+# The busy term that a delay write waits on is proved never to stay high for
+# more than 7 cycles, with every input of the slope engine free, by
+# k-induction. The same proof on release 2.1's term, slope_valid, must find
+# a counterexample.
+ECO2_PROOF     = $(ECO2_OWN)/proof
+ECO2_PROOF_RTL = $(ECO2_RTL_DIR)/bfx_pkg.sv $(ECO2_RTL_DIR)/bfx_delay_slope.sv checks/delay_wait_proof.sv
+
+# $(1) name, $(2) value of BUSY_FROM_VALID
+eco2_proof = mkdir -p $(ECO2_PROOF) && rm -rf $(ECO2_PROOF)/$(1) && \
+             printf '%s\n' "[options]" "mode prove" "depth 12" "" "[engines]" "smtbmc yices" "" "[script]" \
+               "read_slang --top bfx_delay_wait_proof -G BUSY_FROM_VALID=$(2) $(notdir $(ECO2_PROOF_RTL))" \
+               "prep -top bfx_delay_wait_proof" "" "[files]" $(abspath $(ECO2_PROOF_RTL)) > $(ECO2_PROOF)/$(1).sby && \
+             (cd $(ECO2_PROOF) && timeout 600 sby -f $(1).sby > $(1).log 2>&1); status=$$?; \
+             grep -E "summary: (engine|successful|failed)|DONE" $(ECO2_PROOF)/$(1).log
+
+eco2-wait-proof: $(ECO2_SOURCE_DIR)/.rtl_patched checks/delay_wait_proof.sv
+	@$(call eco2_proof,wait,0); test $$status -eq 0
+	grep -q "DONE (PASS, rc=0)" $(ECO2_PROOF)/wait.log
+
+eco2-wait-proof-case: $(ECO2_SOURCE_DIR)/.rtl_patched checks/delay_wait_proof.sv
+	@$(call eco2_proof,wait_case,1); test $$status -eq 2
+	grep -q "returned FAIL for basecase" $(ECO2_PROOF)/wait_case.log
+	grep -q "DONE (FAIL, rc=2)" $(ECO2_PROOF)/wait_case.log
+
 # ---------------------------------------------------------------- spare case
 
 # A used-spare list that names a spare still on its island's ties must be
@@ -157,19 +184,22 @@ eco2-picture: $(ECO2_BUILD)/eco2_area.png
 
 # Each check and each group of bad cases runs even when an earlier one
 # failed, and the last line counts them.
-ECO2_OWN_CHECKS      := timing ir scan reset mbist floorplan gates bumps equivalence spares masks delay-wait traces
-ECO2_OWN_CASE_GROUPS := masks equivalence spares delay-wait traces
+ECO2_OWN_CHECKS      := timing ir scan reset mbist floorplan gates bumps equivalence spares masks delay-wait traces \
+                        wait-proof
+ECO2_OWN_CASE_GROUPS := masks equivalence spares delay-wait traces wait-proof
 
 # Q9 and Q10 in the RTL testbench and on the final netlist, and the egress
 # and rotation traces of the existing runs against release 2.1's
 own-eco2-delay-wait: eco2-q9-pass eco2-gate-delay-wait
 own-eco2-traces: eco2-traces
+own-eco2-wait-proof: eco2-wait-proof
 
 own-eco2-case-masks: eco2-mask-case
 own-eco2-case-equivalence: eco2-equivalence-case
 own-eco2-case-spares: eco2-spare-case
 own-eco2-case-delay-wait: eco2-q9-case eco2-gate-q9-case
 own-eco2-case-traces: eco2-traces-case
+own-eco2-case-wait-proof: eco2-wait-proof-case
 
 # $(1) items, $(2) target prefix, $(3) title
 eco2_all = passed=0; failed=0; \

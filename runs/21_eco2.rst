@@ -145,8 +145,13 @@ traces of the 12 existing runs    equal to release 2.1's, 3.8 million samples; a
                                   refused
 ================================  ================================================================
 
-Not checked: the wait bound beyond the runs, which rests on the next-state
-argument of section 14.2; capture patterns on the new netlist; whether the
+After run 21 the bound was also proved: ``make eco2-wait-proof`` proves by
+k-induction, on ``bfx_delay_slope`` with every input free, that the busy
+term is never high in more than 7 cycles in a row, and ``make
+eco2-wait-proof-case`` finds a counterexample in step 11 for release 2.1's
+term, ``slope_valid``. Both ran in about a second.
+
+Not checked: capture patterns on the new netlist; whether the
 175 of 874 windows that the sign-off DRC drew cover the changed nets (the
 scratch router checked them against every held shape and ended with no
 fault); a clean ``make signoff`` of releases 1.0 to 2.2, which this run did
