@@ -37,7 +37,11 @@ release 2.1 passed on the new layout, and so did the checks of the fix:
 the Q9 case fails on release 2.1's sources and final netlist and passes on
 release 2.2's, the Q10 case passes, the egress and rotation traces of the
 12 existing testbench runs equal release 2.1's, and the GDS differs from
-release 2.1's in V1 to V4 and M2 to M5 alone.
+release 2.1's in V1 to V4 and M2 to M5 alone. One ``make signoff`` from a
+clean checkout of commit 5acea37 passed all 22 steps (run 22): the five
+releases ended SIGNOFF PASS at every level with every own check passing,
+and it rebuilt the layouts of releases 1.0 to 2.1 equal to runs 15 and 17
+and release 2.2's equal to run 21's, to the byte.
 
 1.2 Changes
 -----------

@@ -53,6 +53,7 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 21   bfx_top_eco2     e3f3a72   routing     -15.5       -150.9      +16.9  -         -    86,250 die
 21   bfx_top_eco2     e3f3a72   routing     +46.2       0           +16.9  -         1    86,250 die
 21   bfx_top_eco2     e3f3a72   sign-off    +58.1       0           +16.4  10        0    86,250 die
+22   bfx_top_eco2     5acea37   sign-off    +58.1       0           +16.4  10        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -63,7 +64,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``13_compact_placement.rst``, ``14_compact_signoff.rst``,
 ``15_release_2_0.rst``, ``16_spare_placement.rst``,
 ``17_spare_signoff.rst``, ``18_partition_hold.rst``,
-``19_release_2_1.rst``, ``20_slvt_share.rst`` and ``21_eco2.rst``. Runs 04
+``19_release_2_1.rst``, ``20_slvt_share.rst``, ``21_eco2.rst`` and
+``22_release_2_2.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
@@ -88,5 +90,7 @@ its second left one router fault, and the third was signed off. Its
 routing rows are the final stage's timing at the top with the partition
 views and the scratch router's faults, and its overflow is release 2.1's,
 not measured again. Its first two rows ran earlier versions of the scripts
-of commit e3f3a72. ``bfx_carrier_sp`` stands
+of commit e3f3a72. Run 22 is one clean ``make signoff`` of the five
+releases, which rebuilt the layouts of runs 15, 17 and 21 to the byte; its
+row gives release 2.2's top, and the other levels read as in run 19. ``bfx_carrier_sp`` stands
 for ``bfx_carrier_spare``.
