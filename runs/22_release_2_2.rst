@@ -78,7 +78,10 @@ The own checks of release 2.2 read run 21's figures:
    PASS sos_errors: 1010292 samples equal (1009984 egress, 308 rotation), runs of 148743 and 197618 cycles, ...
 
 After the pull of commit ffa17ff, the proof of the wait bound passed in
-the same checkout and refused release 2.1's term.
+the same checkout and refused release 2.1's term, and ``make
+handoff-eco2`` took 179 s and wrote the 38 files of release 2.2 (356 MB),
+every one in its manifest, with the top's timing model within 0.8 ps of
+flat timing at SS and FF.
 
 3. Not checked
 ==============
