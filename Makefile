@@ -331,6 +331,9 @@ include eco/eco2_layout.mk
 include eco/eco2_checks.mk
 include eco/eco2_bench.mk
 include eco/eco2_gate.mk
+include eco/r23.mk
+include eco/r23_bench.mk
+include eco/r23_cross.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
