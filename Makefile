@@ -334,6 +334,8 @@ include eco/eco2_gate.mk
 include eco/r23.mk
 include eco/r23_bench.mk
 include eco/r23_cross.mk
+include flow/bfx_top_r23.mk
+include eco/r23_checks.mk
 
 # The top's sign-off sources must be the fingers of the bumps that the grid
 # stage placed, and a moved bump must be refused.
@@ -368,7 +370,8 @@ SIGNOFF_STEPS := layout level-bfx_carrier level-bfx_top own own-cases \
                  eco level-bfx_top_eco eco-own eco-own-cases \
                  compact level-bfx_top_compact compact-own compact-own-cases \
                  spare level-bfx_carrier_spare level-bfx_top_spare spare-own spare-own-cases \
-                 eco2 level-bfx_top_eco2 eco2-own eco2-own-cases
+                 eco2 level-bfx_top_eco2 eco2-own eco2-own-cases \
+                 r23 level-bfx_top_r23 r23-own r23-own-cases
 
 signoff:
 	@passed=0; failed=0; \
@@ -436,6 +439,17 @@ signoff-eco2-own: own-eco2
 
 signoff-eco2-own-cases: own-eco2-cases
 
+# release 2.3: the top laid out again from its patched RTL on release 2.1's
+# partition, with its pictures and placement review
+signoff-r23: r23 r23-pictures r23-place-review
+
+# the sign-off of release 2.3 reads the patched sources and their synthesis
+signoff-level-bfx_top_r23: r23-sources r23-synth
+
+signoff-r23-own: own-r23
+
+signoff-r23-own-cases: own-r23-cases
+
 # ---------------------------------------------------------------- continuous integration
 
 # The steps run in lanes side by side, the steps of a lane (joined by
@@ -449,9 +463,9 @@ signoff-eco2-own-cases: own-eco2-cases
 # its time and outcome, and the last line counts the steps that passed and
 # failed. Every step runs even when another one failed.
 CI_FIRST_LANES := model,lock,function-carrier function-top
-CI_LANES       := function-top_eco flow,compact spare function-top_eco2
+CI_LANES       := function-top_eco flow,compact spare function-top_eco2 function-top_r23 r23
 CI_STEPS       := model lock function-carrier function-top shared \
-                  function-top_eco flow compact spare function-top_eco2
+                  function-top_eco flow compact spare function-top_eco2 function-top_r23 r23
 CI_LOGS        := $(BUILD)/ci
 
 ci:
@@ -502,6 +516,13 @@ ci-function-top_eco2: eco2-sources eco2-case-sources
 	$(SIGNOFF) run signoff/bfx_top_eco2.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top_eco2_function
 	$(MAKE) --no-print-directory eco2-q9-case eco2-wait-proof eco2-wait-proof-case
 
+# Release 2.3's function checks on its sources, the refusal of its start
+# and flush cases on release 2.2's RTL, and the proof of the hold's end
+# with its refusal of a hold that ends at the partition's take
+ci-function-top_r23: r23-sources r23-case-sources
+	$(SIGNOFF) run signoff/bfx_top_r23.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top_r23_function
+	$(MAKE) --no-print-directory r23-start-case r23-flush-pass r23-flush-case r23-hold-proof r23-hold-proof-case
+
 ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
          $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case \
          $(BUILD)/bfx_carrier/check_gates.pass check-gates-case $(BUILD)/bfx_top/synth.v \
@@ -525,5 +546,9 @@ ci-spare: eco-sources $(SPARE_CARRIER)/place.def $(SPARE_TOP)/synth.v
 	$(SIGNOFF) run signoff/bfx_top_spare.toml --early $(SPARE_TOP)/synth.v \
 	  --out $(BUILD)/signoff/ci_top_spare_early
 
+# release 2.3's top constraints on its synthesized netlist
+ci-r23: r23-sources $(R23_TOP)/synth.v
+	$(SIGNOFF) run signoff/bfx_top_r23.toml --early $(R23_TOP)/synth.v --out $(BUILD)/signoff/ci_top_r23_early
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bfx_top_compact bfx_carrier_spare bfx_top_spare bfx_top_eco2)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) bfx_top_compact bfx_carrier_spare bfx_top_spare bfx_top_eco2 bfx_top_r23)

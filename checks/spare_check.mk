@@ -8,8 +8,8 @@
 # the layout flow.
 SPARE_LEVELS  := bfx_carrier_spare bfx_top_spare
 
-# Release 2.2's top is checked by its own target.
-SPARE_CHECK_LEVELS := $(SPARE_LEVELS) bfx_top_eco2
+# Release 2.2's and release 2.3's tops are checked by their own targets.
+SPARE_CHECK_LEVELS := $(SPARE_LEVELS) bfx_top_eco2 bfx_top_r23
 SPARE_THREADS ?= 4
 SPARE_SCRIPTS := checks/spare_check.tcl checks/spare_check.py
 
@@ -28,6 +28,11 @@ spare_sdc_files_bfx_top_spare     := $(spare_sdc_bfx_top_spare) constraints/bfx_
 # Release 2.2 keeps release 2.1's islands and constraints.
 spare_sdc_bfx_top_eco2            := $(spare_sdc_bfx_top_spare)
 spare_sdc_files_bfx_top_eco2      := $(spare_sdc_files_bfx_top_spare)
+
+# Release 2.3 lays out its top again on release 2.1's islands and
+# constraints.
+spare_sdc_bfx_top_r23             := $(spare_sdc_bfx_top_spare)
+spare_sdc_files_bfx_top_r23       := $(spare_sdc_files_bfx_top_spare)
 
 # The spares that a metal-only change used, from its change list.
 spare_used_bfx_top_eco2           = $(BUILD)/bfx_top_eco2/reports/eco2_spares.txt
