@@ -63,8 +63,10 @@ dict set targets bfx_top_compact [dict merge [dict get $targets bfx_top] [dict c
 dict set targets bfx_carrier_spare [dict merge [dict get $targets bfx_carrier] [dict create spares 1]]
 dict set targets bfx_top_spare     [dict merge [dict get $targets bfx_top_compact] [dict create spares 1]]
 
-# Release 2.2 changes no cell of release 2.1's top.
+# Release 2.2 changes no cell of release 2.1's top, and release 2.3 lays it
+# out again on release 2.1's outline and islands.
 dict set targets bfx_top_eco2      [dict get $targets bfx_top_spare]
+dict set targets bfx_top_r23       [dict get $targets bfx_top_spare]
 
 set level  [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set target [dict get $targets $level]
