@@ -27,7 +27,7 @@ diff -ruN a/tb/bfx_reg_cross_tb.sv b/tb/bfx_reg_cross_tb.sv
 +  localparam int CORE_RESET_CYCLES = 8;
 +  localparam int REG_RESET_CYCLES  = 4;
 +  localparam int ACK_CYCLES        = 2;
-+  localparam int FLUSH_END_CYCLES  = 13;
++  localparam int FLUSH_END_CYCLES  = 12;
 +  localparam int READ_CYCLES       = 20;
 +  localparam int DOWN_CYCLES       = 4;
 +  localparam int STARTUP_CYCLES    = 8;
@@ -852,12 +852,12 @@ diff -ruN a/tb/bfx_reg_cross_tb.sv b/tb/bfx_reg_cross_tb.sv
 +  // judged against the bound where the resets acted alone. After a flush the
 +  // acknowledge also waits for the end of the flush handshake, which must
 +  // come within FLUSH_END_CYCLES of the first reg_clk edge at which reg_rst_n
-+  // is low (interface specification, section 2.5).
++  // is high again (interface specification, section 2.5).
 +  function automatic void first_after_reset(int tag, real first_edge_ns, int held);
 +    int delay;
 +    int from_reset;
 +    delay      = int'(($realtime - first_edge_ns) / REG_PERIOD_NS);
-+    from_reset = $ceil(($realtime - reg_fall_ns) / REG_PERIOD_NS) - 1;
++    from_reset = $ceil(($realtime - reg_rise_ns) / REG_PERIOD_NS) - 1;
 +    if (!accesses[tag - 1].we || reg_rise_ns >= accesses[tag - 1].issue_ns ||
 +        accesses[tag - 1].issue_ns > reg_rise_ns + REG_PERIOD_NS || rst_n !== 1'b1 || held >= QUEUE_ENTRIES ||
 +        core_fall_ns > core_rise_ns || core_rise_ns + (STARTUP_CYCLES + 2) * REG_PERIOD_NS > first_edge_ns) begin
@@ -871,7 +871,7 @@ diff -ruN a/tb/bfx_reg_cross_tb.sv b/tb/bfx_reg_cross_tb.sv
 +        flush_end_max = from_reset;
 +      end
 +      if (from_reset > FLUSH_END_CYCLES) begin
-+        fail($sformatf("%s in the first cycle after both resets acknowledged %0d cycles after reg_rst_n asserted",
++        fail($sformatf("%s in the first cycle after both resets acknowledged %0d cycles after reg_rst_n ended",
 +                       access_name(tag), from_reset));
 +      end
 +      return;
@@ -1263,7 +1263,7 @@ diff -ruN a/tb/bfx_reg_cross_tb.sv b/tb/bfx_reg_cross_tb.sv
 +      core_length = real'($urandom_range(100, 24)) * CORE_PERIOD_NS;
 +    end
 +    core_length = core_length + real'($urandom_range(999, 0)) / 1000.0;
-+    reg_length  = real'($urandom_range(REG_RESET_CYCLES + 2, REG_RESET_CYCLES)) * REG_PERIOD_NS;
++    reg_length  = real'($urandom_range(REG_RESET_CYCLES + 12, REG_RESET_CYCLES)) * REG_PERIOD_NS;
 +    core_fall   = start;
 +
 +    case (kind)
@@ -1390,7 +1390,7 @@ diff -ruN a/tb/bfx_reg_cross_tb.sv b/tb/bfx_reg_cross_tb.sv
 +    $display("FIGURE read_ack judged %0d max %0d", read_judged, read_ack_max);
 +    $display("FIGURE first_write_after_reg_reset judged %0d max %0d, after a flush max %0d", first_judged,
 +             first_after_alone, first_after_flush);
-+    $display("FIGURE first_write_after_both_resets from reg_rst_n max %0d, bound %0d", flush_end_max,
++    $display("FIGURE first_write_after_both_resets from the end of reg_rst_n max %0d, bound %0d", flush_end_max,
 +             FLUSH_END_CYCLES);
 +    $display("FIGURE dropped_start_after_flush_arrival_max %0.1f", late_start_max);
 +    $display("RUN register crossings: %0d failures, %0.0f ns, %0d accesses", failures, $realtime, accesses.size());
