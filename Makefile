@@ -521,7 +521,8 @@ ci-function-top_eco2: eco2-sources eco2-case-sources
 # with its refusal of a hold that ends at the partition's take
 ci-function-top_r23: r23-sources r23-case-sources
 	$(SIGNOFF) run signoff/bfx_top_r23.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top_r23_function
-	$(MAKE) --no-print-directory r23-start-case r23-flush-pass r23-flush-case r23-hold-proof r23-hold-proof-case
+	$(MAKE) --no-print-directory r23-start-case r23-start-probes-case r23-flush-pass r23-flush-case \
+	  r23-hold-proof r23-hold-proof-case
 
 ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
          $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case \

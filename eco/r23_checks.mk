@@ -63,14 +63,14 @@ own-r23-spares: $(R23_TOP)/spare_check.pass
 
 # ---------------------------------------------------------------- the repairs
 
-# The cases of the symbol-start hold in the RTL testbench, and the queue
-# flush with skewed crossings in its own bench, both passing on release
-# 2.3's sources.
-own-r23-starts: r23-start-pass
+# The cases of the symbol-start hold in the RTL testbench with the start
+# probe in all 12 runs, and the queue flush with skewed crossings in its own
+# bench, all passing on release 2.3's sources.
+own-r23-starts: r23-start-pass r23-start-probes
 own-r23-flush: r23-flush-pass
 own-r23-hold-proof: r23-hold-proof
 
-own-r23-case-starts: r23-start-case
+own-r23-case-starts: r23-start-case r23-start-probes-case
 own-r23-case-flush: r23-flush-case
 own-r23-case-hold-proof: r23-hold-proof-case
 

@@ -1,6 +1,6 @@
 diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
---- a/tb/bfx_tb.sv	2026-12-28 00:39:22.609837549 +0000
-+++ b/tb/bfx_tb.sv	2026-12-28 00:49:13.679839870 +0000
+--- a/tb/bfx_tb.sv
++++ b/tb/bfx_tb.sv
 @@ -48,6 +48,15 @@
    localparam int END_OFFSETS     = 25;
    localparam int ERROR_OFFSETS   = 40;
@@ -556,3 +556,96 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
    // A read-back of the delay-wait case that is still out after its bound
    // is reported at once, while the stream may still hold it.
    always @(posedge reg_clk) begin : readback_monitor
+diff -ruN a/tb/bfx_tb_start_probe.sv b/tb/bfx_tb_start_probe.sv
+--- a/tb/bfx_tb_start_probe.sv
++++ b/tb/bfx_tb_start_probe.sv
+@@ -0,0 +1,89 @@
++// ============================================================================
++// bfx_tb_start_probe.sv : symbol starts against the previous tone 0
++// ============================================================================
++
++// Bound into the top. For each carrier it counts the tone 0s written into
++// the FIFO and the tone-0 visits of subarray 7 in the partition, and holds
++// that every written tone 0 has had that visit when a slope send begins, so
++// no send can reach a shadow slope that a tone-0 visit still needs. It also
++// holds that no rotation word is captured and no tone 0 leaves the FIFO
++// while the carrier's word is still due. The netlists have no such
++// hierarchy, so the bind applies to RTL runs alone.
++module bfx_tb_start_probe (
++  input logic       clk,
++  input logic [3:0] enable,
++  input logic [3:0] write_start,
++  input logic [3:0] visit_last,
++  input logic [3:0] send_begin,
++  input logic [3:0] capture,
++  input logic [3:0] leave,
++  input logic [3:0] due,
++  input logic [3:0] served
++);
++
++  int unsigned written [4] = '{0, 0, 0, 0};
++  int unsigned visited [4] = '{0, 0, 0, 0};
++  int unsigned sends       = 0;
++  int unsigned captures    = 0;
++  int unsigned violations  = 0;
++
++  always @(posedge clk) begin
++    for (int c = 0; c < 4; c++) begin
++      if (enable[c] !== 1'b1) begin
++        written[c] = 0;
++        visited[c] = 0;
++      end else begin
++        if (send_begin[c] === 1'b1) begin
++          sends++;
++          if (written[c] != visited[c]) begin
++            violations++;
++            $error("start probe: carrier %0d: slope send begins with %0d written tone 0s and %0d visited",
++                   c, written[c], visited[c]);
++          end
++        end
++        if (capture[c] === 1'b1) begin
++          captures++;
++          if (due[c] === 1'b1 && served[c] !== 1'b1) begin
++            violations++;
++            $error("start probe: carrier %0d: rotation word captured while the last one is still due", c);
++          end
++        end
++        if (leave[c] === 1'b1 && due[c] === 1'b1 && served[c] !== 1'b1) begin
++          violations++;
++          $error("start probe: carrier %0d: tone 0 leaves the FIFO while the last word is still due", c);
++        end
++        if (write_start[c] === 1'b1) begin
++          written[c]++;
++        end
++        if (visit_last[c] === 1'b1) begin
++          visited[c]++;
++        end
++      end
++    end
++  end
++
++  final begin
++    $display("FIGURE start_probe sends %0d captures %0d violations %0d", sends, captures, violations);
++  end
++
++endmodule
++
++bind bfx_top bfx_tb_start_probe u_tb_start_probe (
++  .clk         (core_clk),
++  .enable      ({u_ingress3.enable_q, u_ingress2.enable_q, u_ingress1.enable_q, u_ingress0.enable_q}),
++  .write_start ({u_ingress3.write_start, u_ingress2.write_start, u_ingress1.write_start, u_ingress0.write_start}),
++  .visit_last  ({u_carrier3.u_sequencer.issue_valid && u_carrier3.u_sequencer.issue_tone0 &&
++                   (u_carrier3.u_sequencer.issue_sub == 3'd7),
++                 u_carrier2.u_sequencer.issue_valid && u_carrier2.u_sequencer.issue_tone0 &&
++                   (u_carrier2.u_sequencer.issue_sub == 3'd7),
++                 u_carrier1.u_sequencer.issue_valid && u_carrier1.u_sequencer.issue_tone0 &&
++                   (u_carrier1.u_sequencer.issue_sub == 3'd7),
++                 u_carrier0.u_sequencer.issue_valid && u_carrier0.u_sequencer.issue_tone0 &&
++                   (u_carrier0.u_sequencer.issue_sub == 3'd7)}),
++  .send_begin  ({slope_valid[3] && (slope_pair[3] == 3'd0), slope_valid[2] && (slope_pair[2] == 3'd0),
++                 slope_valid[1] && (slope_pair[1] == 3'd0), slope_valid[0] && (slope_pair[0] == 3'd0)}),
++  .capture     (rotation_capture),
++  .leave       (symbol_leave),
++  .due         (u_rotation.due),
++  .served      (u_rotation.served)
++);
