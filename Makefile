@@ -370,7 +370,6 @@ SIGNOFF_STEPS := layout level-bfx_carrier level-bfx_top own own-cases \
                  eco level-bfx_top_eco eco-own eco-own-cases \
                  compact level-bfx_top_compact compact-own compact-own-cases \
                  spare level-bfx_carrier_spare level-bfx_top_spare spare-own spare-own-cases \
-                 eco2 level-bfx_top_eco2 eco2-own eco2-own-cases \
                  r23 level-bfx_top_r23 r23-own r23-own-cases
 
 signoff:
@@ -429,7 +428,9 @@ signoff-spare-own: own-spare spare-check
 signoff-spare-own-cases: own-spare-cases spare-check-cases
 
 # ECO 2 on release 2.1's routed top, with its picture, and the synthesis of
-# the patched RTL that its sign-off proves it against
+# the patched RTL that its sign-off proves it against. Release 2.3 lays the
+# top out again with ECO 2's RTL patch, so these steps are no longer part
+# of make signoff or CI; they stay runnable by hand.
 signoff-eco2: eco2-layout eco2-synth eco2-picture
 
 # the sign-off of ECO 2 reads the patched sources and their synthesis
@@ -463,9 +464,9 @@ signoff-r23-own-cases: own-r23-cases
 # its time and outcome, and the last line counts the steps that passed and
 # failed. Every step runs even when another one failed.
 CI_FIRST_LANES := model,lock,function-carrier function-top
-CI_LANES       := function-top_eco flow,compact spare function-top_eco2 function-top_r23 r23
+CI_LANES       := function-top_eco flow,compact spare function-top_r23 r23
 CI_STEPS       := model lock function-carrier function-top shared \
-                  function-top_eco flow compact spare function-top_eco2 function-top_r23 r23
+                  function-top_eco flow compact spare function-top_r23 r23
 CI_LOGS        := $(BUILD)/ci
 
 ci:
@@ -511,18 +512,20 @@ ci-function-top_eco: eco-sources
 
 # Release 2.2's function checks on its sources, the refusal of its Q9 case
 # on release 2.1's RTL, and the proof of the wait bound with its refusal of
-# release 2.1's busy term
+# release 2.1's busy term (by hand since release 2.3)
 ci-function-top_eco2: eco2-sources eco2-case-sources
 	$(SIGNOFF) run signoff/bfx_top_eco2.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top_eco2_function
 	$(MAKE) --no-print-directory eco2-q9-case eco2-wait-proof eco2-wait-proof-case
 
 # Release 2.3's function checks on its sources, the refusal of its start
-# and flush cases on release 2.2's RTL, and the proof of the hold's end
-# with its refusal of a hold that ends at the partition's take
+# and flush cases on release 2.2's RTL, the proof of the hold's end with its
+# refusal of a hold that ends at the partition's take, and the proof of the
+# delay-table wait bound (release 2.2's, whose slope engine release 2.3
+# keeps) with its refusal of release 2.1's busy term
 ci-function-top_r23: r23-sources r23-case-sources
 	$(SIGNOFF) run signoff/bfx_top_r23.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top_r23_function
 	$(MAKE) --no-print-directory r23-start-case r23-start-probes-case r23-flush-pass r23-flush-case \
-	  r23-hold-proof r23-hold-proof-case
+	  r23-hold-proof r23-hold-proof-case eco2-wait-proof eco2-wait-proof-case
 
 ci-flow: $(BUILD)/bfx_carrier/place.def $(BUILD)/bfx_carrier/equivalence.pass \
          $(BUILD)/bfx_carrier/check_floorplan.pass check-floorplan-case \

@@ -7,6 +7,7 @@
         own-r23-starts own-r23-flush own-r23-hold-proof \
         own-r23-case-timing own-r23-case-ir own-r23-case-netlist own-r23-case-equivalence \
         own-r23-case-starts own-r23-case-flush own-r23-case-hold-proof \
+        own-r23-wait-proof own-r23-case-wait-proof \
         r23-hold-proof r23-hold-proof-case r23-equivalence-case activity-r23 handoff-r23
 
 # The checks read release 2.3's top as flow/bfx_top_r23.mk left it, on
@@ -74,6 +75,11 @@ own-r23-case-starts: r23-start-case r23-start-probes-case
 own-r23-case-flush: r23-flush-case
 own-r23-case-hold-proof: r23-hold-proof-case
 
+# Release 2.3 keeps release 2.2's slope engine, so the proof of its 7-cycle
+# busy bound and its refusal of release 2.1's term still hold for it.
+own-r23-wait-proof: eco2-wait-proof
+own-r23-case-wait-proof: eco2-wait-proof-case
+
 # The top ends a start's hold in the first cycle after the partition has
 # taken the previous tone 0 in which the partition's tone_ready is high.
 # That this cycle comes no earlier than the tone's last subarray visit is
@@ -118,17 +124,18 @@ own-r23-case-ir:
 own-r23-case-netlist: $(R23_TOP)/reports/scan_chains.txt | $(ECO_SOURCE_DIR)/.patched
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-eco-cases $(r23_gate_settings)
 
-# Release 2.2's final netlist must not prove equal to release 2.3's RTL,
-# taken through its synthesis as for the ECOs.
+# Release 2.1's final netlist, the last full layout before this one, must
+# not prove equal to release 2.3's RTL, taken through its synthesis as for
+# the ECOs.
 $(R23_TOP)/synth_reference.v: $(R23_TOP)/synth.v $(R23_TOP)/reference.v
 	$(call synth_reference,bfx_top,$@,$(bfx_top_SCAN_OUT),$(bfx_top_BOXES)) \
 	  $(R23_TOP)/reference.v.boxes $(R23_TOP)/synth.v \
 	  > $(R23_TOP)/logs/synth_reference.log 2>&1 || (tail -20 $(R23_TOP)/logs/synth_reference.log; exit 1)
 
-r23-equivalence-case: $(R23_TOP)/synth_reference.v $(ECO2_BUILD)/final.v
+r23-equivalence-case: $(R23_TOP)/synth_reference.v $(SPARE_TOP)/final.v
 	mkdir -p $(R23_OWN)/cases
 	rm -rf $(R23_TOP)/equivalence_case
-	$(equiv_run) --design bfx_top --reference $(R23_TOP)/synth_reference.v --netlist $(ECO2_BUILD)/final.v \
+	$(equiv_run) --design bfx_top --reference $(R23_TOP)/synth_reference.v --netlist $(SPARE_TOP)/final.v \
 	  $(equiv_top_args) --work $(R23_TOP)/equivalence_case > $(R23_OWN)/cases/equivalence.log 2>&1; \
 	  status=$$?; tail -1 $(R23_OWN)/cases/equivalence.log; test $$status -ne 0
 	grep -q "Verdict: NOT-EQUIVALENT" $(R23_OWN)/cases/equivalence.log
@@ -140,8 +147,8 @@ own-r23-case-equivalence: r23-equivalence-case
 # Each check and each group of bad cases runs even when an earlier one
 # failed, and the last line counts them.
 R23_OWN_CHECKS      := timing ir scan reset mbist floorplan gates bumps equivalence spares \
-                       starts flush hold-proof
-R23_OWN_CASE_GROUPS := timing ir netlist equivalence starts flush hold-proof
+                       starts flush hold-proof wait-proof
+R23_OWN_CASE_GROUPS := timing ir netlist equivalence starts flush hold-proof wait-proof
 
 # $(1) items, $(2) target prefix, $(3) title
 r23_all = passed=0; failed=0; \
