@@ -160,7 +160,7 @@ follows the first of the previous one on the same stream by exactly 6,336
 cycles. A tone's latency, counted from the edge at which its first beat is
 accepted at ingress to the edge at which its last subarray sample is valid
 at egress, is at most 26 cycles when the FIFO is empty, egress ready is held
-high and the register port is idle.
+high, the register port is idle and no symbol start is held (section 4.1).
 
 2. Ports of the top level
 =========================
@@ -204,9 +204,10 @@ named in the table of the port's interface.
 2.2 Ingress, carrier ``c`` = 0 to 3
 -----------------------------------
 
-Each carrier has one valid/ready stream. A beat transfers at a rising edge
-of ``clk`` at which ``ing{c}_valid`` and ``ing{c}_ready`` are both high.
-Inputs are budgeted 400 ps and outputs 500 ps.
+Each carrier has one valid/ready stream. A beat transfers at a rising edge of
+``clk`` at which ``ing{c}_valid`` and ``ing{c}_ready`` are both high. Once
+raised, ``ing{c}_valid`` must hold, with ``ing{c}_sos`` and the data
+unchanged, until the transfer. Inputs are budgeted 400 ps and outputs 500 ps.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +228,10 @@ Inputs are budgeted 400 ps and outputs 500 ps.
      - in
      - the beat (section 1.2)
 
-``ing{c}_ready`` is low while ``rst_n`` acts, while the carrier is disabled,
-while the memory BIST is busy and while the FIFO has no room for a tone.
-Once the carrier is enabled, ingress takes and discards beats until the
-first beat with ``ing{c}_sos`` set (section 4.1).
+``ing{c}_ready`` is low while ``rst_n`` acts (section 4.3), while the carrier
+is disabled, while the memory BIST is busy and while the FIFO has no room for
+a tone. Once the carrier is enabled, ingress takes and discards beats until
+the first beat with ``ing{c}_sos`` set (section 4.1).
 
 2.3 Egress, stream ``k`` = 0 to 7
 ---------------------------------
@@ -283,10 +284,15 @@ The rotation port has no ready. Its outputs are budgeted 500 ps.
      - the 16 rotations ``n`` of the carrier, subarray ``s`` in bits
        [7s+6:7s]
 
-When the first beat of a symbol is accepted at ingress, the top takes that
-carrier's 16 rotations as they stand in that cycle. It sends them when tone 0
-of that symbol leaves the carrier's FIFO, so the word precedes every egress
-sample of the symbol. The neighbour applies a carrier's word from that
+A symbol start acts in the cycle after the edge at which its first beat is
+accepted at ingress, or, when it is held behind the previous symbol's tone 0
+(section 4.1), in the cycle in which ``ing{c}_ready`` rises again. The top
+takes that carrier's 16 rotations from the delay table as it stands in the
+cycle after the start acts, split with the ``ROT_MAX`` of the cycle in which
+the start acts, so a ``DELAY`` or ``ROT_MAX`` write that lands before a held
+start acts applies to that symbol. It sends them when tone 0 of that symbol
+leaves the carrier's FIFO, so the word precedes every egress sample of the
+symbol. The neighbour applies a carrier's word from that
 carrier's next egress sample with tag bit 4 set. Words of different carriers
 that are due together are sent in turn, lowest carrier first, one per cycle,
 so every carrier's word leaves within four cycles of tone 0 leaving its FIFO.
@@ -347,30 +353,34 @@ before it. The acknowledge delays are given below, counted from the first
    * - Access
      - ``reg_ack`` rises
    * - write, queue not full, core up
-     - within 2 cycles (1 cycle in this release)
+     - within 2 cycles (1 cycle in this release, 2 for a request in the
+       first cycle after ``reg_rst_n`` ends)
    * - write, queue full
      - 1 cycle after the front end has seen the oldest access carried out
    * - read, queue empty
      - at most 20 cycles
    * - read behind queued writes
      - once those writes and the read have been carried out; behind one
-       ``DELAY`` write, at most 22 cycles in release 2.2, because the
+       ``DELAY`` write, at most 22 cycles from release 2.2 on, because the
        write waits at most 7 core cycles at the table (section 4.2)
    * - any access while the core is down
      - once the core is up again (section 4.3)
+   * - write after both resets acted together (section 4.3), core up
+     - once the queue flush has ended, at most 12 cycles after the first
+       ``reg_clk`` edge at which ``reg_rst_n`` is high again, or as above if
+       that is later
 
-The queue counts as full while the front end holds four accesses that it
-has not yet seen carried out. It sees an access carried out 2 to 3 cycles
-after the core has finished it, because the read pointer is synchronized
-into the ``reg_clk`` domain. The core counts as down from at most 4 cycles
-after ``rst_n`` asserts until at most 8 cycles after it is released (the
-core's start-up), and up otherwise. A write transfer therefore takes at
-most 5 cycles with a master that raises
-the next request in the cycle after it sees ``reg_ack`` low (4 cycles in
-this release). Writing the 2,176 weight fields of the eight lanes back to
-back, while every lane runs at full rate, takes at most 12,500 cycles
-(62.5 us, half of a 125 us slot), ending with a read that returns after the
-last write has been carried out.
+The queue counts as full while the front end holds four accesses that it has
+not yet seen carried out. It sees an access carried out 2 to 3 cycles after
+the core has finished it, because the read pointer is synchronized into the
+``reg_clk`` domain. The core counts as down from at most 4 ``reg_clk`` cycles
+after ``rst_n`` asserts until at most 8 ``reg_clk`` cycles after it is
+released (the core's start-up), and up otherwise. A write transfer therefore
+takes at most 5 cycles with a master that raises the next request in the cycle
+after it sees ``reg_ack`` low (4 cycles in this release, 5 for a request in
+the first cycle after ``reg_rst_n`` ends). Writing the 2,176 weight fields of the eight lanes back to back, while every lane runs at full
+rate, takes at most 12,500 cycles (62.5 us, half of a 125 us slot), ending
+with a read that returns after the last write has been carried out.
 
 A write that the core refuses or ignores (section 4.2) is acknowledged like
 any other and flagged in ``PERROR``, exactly as when it is not posted. A
@@ -449,12 +459,13 @@ an address that is not listed returns 0, and a write to it has no effect.
    * - 0x0001
      - ``STATUS``
      - RO
-     - [3:0] carrier enabled, [7:4] carrier error, [8] BIST busy, [9] BIST
-       done
+     - [3:0] carrier enabled, [7:4] carrier error (the partition's
+       ``error``, section 3.2), [8] BIST busy, [9] BIST done
    * - 0x0002
      - ``ROT_MAX``
      - RW
-     - [6:0], reset 72; a write above 72 stores 72
+     - [6:0], reset 72; a write stores ``reg_wdata[6:0]``, or 72 where that
+       is above 72
    * - 0x0003
      - ``ERROR``
      - W1C
@@ -548,17 +559,20 @@ The lane reads have priority at the SRAM port. A word write waits for a free
 cycle, at most four cycles, and the register access completes when the
 SRAM has been written.
 
-A write to ``BANK`` requests a swap. The swap takes place when the lanes
-fetch the first two groups of the next symbol, which they do during the last
-tone of each symbol. While the carrier is disabled, and while the lanes are
-idle between symbols (the last tone of a symbol has been issued and tone 0 of
-the next has not), a requested swap takes place at once and the lanes fetch
-the first groups again before they issue tone 0. A request that arrives
-during the last tone after the fetch waits for the next such point. A
-weight or layer-map write while a swap is pending is refused and flagged.
-A second swap request while one is pending has no further effect. After
-reset bank 0 is active, no swap is pending, and the weight SRAM contents are
-not defined.
+A write to ``BANK`` requests a swap. The swap takes place when the lanes fetch
+the first two groups of the next symbol, which they do during the last tone of
+each symbol. While the carrier is disabled, and while the lanes are idle
+between symbols (the last tone of a symbol has been issued and tone 0 of the
+next has not), a requested swap takes place at once and the lanes fetch the
+first groups again before they issue tone 0. The lanes count as idle from the
+enable to the first tone 0. After a symbol cut short by an early start
+(section 4.1), a requested swap takes place at the next symbol's tone 0. A
+request that arrives during the last tone after the fetch waits for the next
+such point. A weight or layer-map write while a swap is pending is refused and
+flagged. A refused write changes nothing, the staging register included. A
+second swap request while one is pending has no further effect. After reset
+bank 0 is active, no swap is pending, and the weight SRAM contents are not
+defined.
 
 3.5 Phasor table
 ----------------
@@ -574,8 +588,9 @@ reset the contents are not defined.
 Setting ``CTRL[0]`` enables the carrier. The lanes then fetch the first two
 groups of the next symbol from the active bank, and ingress discards beats
 until a symbol start. Clearing ``CTRL[0]`` stops the carrier at once: the
-carrier's FIFO is emptied, the partition drops any tone it holds and issues
-no further tone, and the samples already issued still leave at egress.
+carrier's FIFO is emptied, a held symbol start is dropped with no slope send
+and no rotation word, the partition drops any tone it holds and issues no
+further tone, and the samples already issued still leave at egress.
 
 4. Errors, collisions and resets
 ================================
@@ -599,14 +614,24 @@ errors are handled as below.
        starts tone 0 of a new symbol; the tones of the short symbol already
        taken are processed
    * - a beat without ``ing{c}_sos`` after the 792nd tone
-     - ``ERROR[4+c]`` is set and beats are discarded until the next symbol
-       start
-   * - a symbol start while the FIFO still holds the previous symbol's tone 0
-     - ``ing{c}_ready`` stays low until that tone has left the FIFO
+     - ``ERROR[4+c]`` is set once, and beats are discarded until the next
+       symbol start
+   * - a symbol start before the previous symbol's tone 0 has been issued
+       to the lanes (that tone is still in the FIFO, on its way to the
+       partition, or held in the partition)
+     - the start's first beat is taken and the start is held with
+       ``ing{c}_ready`` low. Once the partition has taken that tone 0, the
+       first cycle in which the partition's ``tone_ready`` is high (section
+       6.1) is the cycle of the tone's last subarray visit or a later one;
+       ``ing{c}_ready`` rises in the cycle after it, and the start acts in
+       that cycle (section 2.4)
 
-A subarray's tone-0 visit uses the slope that the partition most recently
-received for it (section 6.2), so after a short symbol of fewer tones than
-the FIFO holds, that symbol's phase is not defined.
+A start acts only once the previous symbol's tone 0 has been issued to the
+lanes, so every symbol, whatever its length, is formed with its own slopes
+(section 6.2) and sends one rotation word with its own rotations. After a
+symbol of four tones or fewer, the next symbol's rotation word can reach the
+rotation port before that symbol's last tone-0 sample has left egress, so
+the rotation that the neighbour applies to that symbol is not defined.
 
 4.2 Requests that meet
 ----------------------
@@ -631,7 +656,7 @@ below.
      - takes effect at the next fetch point (section 3.4)
    * - delay-table write to carrier ``c`` while carrier ``c``'s slopes are
        being sent (8 cycles after a symbol start)
-     - release 2.2: the write waits while pairs 0 to 6 are sent, at most 7
+     - from release 2.2: the write waits while pairs 0 to 6 are sent, at most 7
        core cycles whatever the ingress does, and lands at the edge that
        ends pair 7, so the finishing symbol uses the table as it stood at
        its start. A symbol that starts at that edge uses the new delay for
@@ -641,13 +666,14 @@ below.
        register port for as long as they last
    * - symbol start of carrier ``c`` while carrier ``c``'s slopes are being
        sent
-     - the send in progress is not restarted and serves the symbol; a start
-       in the cycle of the send's last pair begins a new send at the next
-       edge
+     - the send in progress is not restarted and serves the symbol,
+       rotations included; a start in the cycle of the send's last pair
+       begins a new send at the next edge
    * - carrier ``c`` disabled while its slopes are being sent
      - the send runs to its last pair; a ``DELAY`` write waits as above
    * - ``ROT_MAX`` write while a carrier's slopes are being sent
-     - the symbol keeps the ``ROT_MAX`` that stood at its start
+     - the symbol keeps the ``ROT_MAX`` of the cycle in which its start acted
+       (section 2.4)
    * - BIST start while a carrier is enabled or the BIST is busy
      - refused, ``ERROR[8]`` and the TAP's refused bit set; no SRAM is
        touched
@@ -677,7 +703,7 @@ below.
      - not accepted; ``reg_ack`` rises only once the core is up again (for a
        read, once the core has carried it out). The queue is not reset by
        ``rst_n``, so the front end can still take a write in the first 4
-       cycles of the reset, before it sees the core down
+       ``reg_clk`` cycles of the reset, before it sees the core down
    * - register accesses queued when ``rst_n`` asserts
      - kept; once the core has left reset it carries them out in order on the
        reset state. The access that the core was carrying out when the reset
@@ -690,12 +716,15 @@ below.
        exactly once. A read that was waiting is carried out but not answered,
        and a request held high after the reset is taken as a new access
    * - register accesses queued when ``rst_n`` and ``reg_rst_n`` act together
-     - dropped and the queue emptied (section 4.3); an access that the core
-       had already started can still be carried out (free)
+     - dropped and the queue emptied (section 4.3). The core can still carry
+       out the oldest queued accesses that it took in the first 3
+       ``reg_clk`` cycles after ``reg_rst_n`` acted, before the flush
+       request reached it (free); no other access is carried out
    * - BIST start in flight when ``rst_n`` asserts
      - the BIST stops; if the TAP's request is still up after the reset, the
        BIST starts again
-   * - BIST start in flight when ``trst_n`` asserts
+   * - BIST start in flight when ``trst_n`` asserts or Test-Logic-Reset is
+       reached through ``tms``
      - the start is carried out, or carried out with part of the mask
        cleared, or lost (free)
 
@@ -717,9 +746,10 @@ below.
      - every core register is reset: FIFOs emptied, partitions disabled with
        bank 0 active, delay table and error flags cleared, ``ROT_MAX`` 72,
        BIST stopped with done, busy and fail bits clear, ingress ready,
-       egress valid and rotation valid low. The register queue, its
-       pointers and the engine's read data are kept, and the register port
-       takes no new access while the core is down (section 2.5)
+       egress valid and rotation valid low from the fourth ``clk`` edge
+       after ``rst_n`` asserts. The register queue, its pointers and the
+       engine's read data are kept, and the register port takes no new
+       access while the core is down (section 2.5)
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register port handshake is reset and ``reg_ack`` falls; the queue
@@ -731,16 +761,19 @@ below.
        stopped
 
 Every clock runs while its reset acts. ``reg_rst_n`` counts as applied
-together with ``rst_n`` when it acts at a ``reg_clk`` edge at which the
-front end sees the core down, that is from at most 4 cycles after ``rst_n``
-asserts until at most 8 cycles after it is released (section 2.5). Each
-reset then also acts as above, and the register queue is emptied, dropping
-the queued accesses, as at power-up. Outside that window each reset acts
-alone, and at its edges either outcome can occur (free). The two domains
-agree on the queue in every case, because the core domain empties its side
-only on the front end's request. At power-up both resets must be applied
-together: from an arbitrary state only both resets together define the
-queue, and a reset alone keeps whatever the queue holds.
+together with ``rst_n`` when it acts at a ``reg_clk`` edge at which the front
+end sees the core down, that is from at most 4 ``reg_clk`` cycles after
+``rst_n`` asserts until at most 8 ``reg_clk`` cycles after it is released
+(section 2.5). Each reset then also acts as above, and the register queue is
+emptied, dropping the queued accesses, as at power-up. Outside that window
+each reset acts alone, and at its edges either outcome can occur (free). The
+two domains agree on the queue in every case, because the core domain empties
+its side only on the front end's request. At power-up both resets must be
+applied together, with ``reg_rst_n`` asserted at least 2 ``reg_clk`` cycles
+before ``rst_n`` is released: from an arbitrary state only both resets
+together define the queue, a reset alone keeps whatever the queue holds, and
+once the core is up it can carry out an arbitrary entry before a later flush
+request reaches it.
 
 A register access may start in the first ``reg_clk`` cycle after
 ``reg_rst_n`` ends, and is answered once the core is out of reset. Ingress
@@ -777,12 +810,12 @@ BYPASS.
      - ``BYPASS``
      - 1 bit, captures 0
 
-Data registers shift least significant bit first. ``MBIST_CTRL`` captures
-its last updated mask with start 0. Update-DR with start set requests a BIST
-run with the mask shifted in. An Update-DR of ``MBIST_CTRL`` while the TAP's
-previous request is still being acknowledged (about five ``tck`` cycles) is
-dropped, mask included. Test-Logic-Reset, reached by ``trst_n`` or by
-``tms``, clears the request and the mask. ``MBIST_STATUS`` reads done,
+Data registers shift least significant bit first. ``MBIST_CTRL`` captures its
+last updated mask with start 0. Update-DR with start set requests a BIST run
+with the mask shifted in. An Update-DR of ``MBIST_CTRL`` while the TAP's
+previous request is still being acknowledged (five ``tck`` cycles at the rated
+clocks) is dropped, mask included. Test-Logic-Reset, reached by ``trst_n`` or
+by ``tms``, clears the request and the mask. ``MBIST_STATUS`` reads done,
 refused and fail as 0 until the request has been acknowledged and withdrawn,
 so a poll waits for busy low with done or refused high.
 
@@ -812,16 +845,17 @@ The 20 SRAMs are numbered as below, for the mask and the fail bits.
 
 A start is accepted only while every carrier is disabled and no run is busy;
 otherwise it is refused and flagged. Because register writes are posted
-(section 2.5), software that has just disabled the carriers reads
-``STATUS`` until ``STATUS[3:0]`` is 0 before it starts the BIST. An accepted start clears done, refused
-and every fail bit and sets busy. Each partition with any of its four mask
-bits set runs March C- on all four of its SRAMs, and the top runs it on each
-FIFO whose mask bit is set. March C- takes 10 accesses per word, 2,560
+(section 2.5), software that has just disabled the carriers reads ``STATUS``
+until ``STATUS[3:0]`` is 0 before it starts the BIST. An accepted start clears
+done, refused and every fail bit and sets busy. Each partition with any of its
+four mask bits set runs March C- on all four of its SRAMs, and the top runs it
+on each FIFO whose mask bit is set. March C- takes 10 accesses per word, 2,560
 cycles per SRAM, and all SRAMs run together. Busy falls and done rises when
-every started SRAM has finished. A fail bit is set when any read of that
-SRAM differed from the expected value, and reads 0 for an SRAM outside the
-mask. Ingress ready stays low while busy. The run leaves the weight, phasor
-and FIFO contents undefined.
+every started SRAM has finished. A start with an empty mask is accepted and
+ends with done. A fail bit is set when any read of that SRAM differed from the
+expected value, and reads 0 for an SRAM outside the mask. Ingress ready stays
+low while busy. The run leaves the contents of the SRAMs that it tests
+undefined and keeps the others.
 
 6. Partition ports
 ==================
@@ -888,13 +922,22 @@ The ports of ``bfx_carrier`` are listed below. Every port is synchronous to
 A tone, a lane sample and a slope transfer each move at a rising edge at
 which valid (and ready, where there is one) are high. ``cfg_req`` falls in
 the cycle after ``cfg_ack`` and stays low for at least one cycle.
+``tone_ready`` is high only while the partition holds no tone or in the
+cycle in which the tone that it holds is issued for its last subarray, and
+then only while its output FIFOs have room for that tone's last sample and
+the eight of the next; it is low while the partition is disabled.
 
 6.2 Slope bus
 -------------
 
-When the first beat of a symbol is accepted at ingress, the top sends that
-carrier's 16 slopes in eight transfers, pair ``j`` in the ``(j+2)``-th cycle
-after the acceptance, at least four cycles before the lanes first visit
-subarrays ``j`` and ``8 + j``. The partition keeps one shadow slope for each
+When a symbol start acts (section 2.4), the top sends that carrier's 16
+slopes in eight transfers, pair ``j`` in the ``(j+1)``-th cycle after the
+start acts, which is the ``(j+2)``-th cycle after the acceptance of a start
+that is not held, at least four cycles before the lanes first visit
+subarrays ``j`` and ``8 + j``. The slopes are split with the ``ROT_MAX`` of
+the cycle in which the start acts. A start acts only once the previous
+symbol's tone 0 has been issued to the lanes (section 4.1), so no slope
+reaches a shadow before the previous symbol's tone-0 visit of its
+subarray. The partition keeps one shadow slope for each
 subarray. A subarray's slope and start value take effect at its tone-0
 visit; until then the symbol in progress keeps the slopes it started with.
