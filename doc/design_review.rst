@@ -389,7 +389,7 @@ R4    "Symbol start" had no cycle          moderate  Cycles counted from the sta
 R5    The read-back bound had no access    moderate  Stated for one ``DELAY`` write ahead    sos_errors, netlist bench
       sequence and was missing from                  of the read, and added to the           (32 read-backs each)
       section 2.5                                    interface's acknowledge table
-R6    The engine wait and the              moderate  The wait is defined from the table       proof of the bound with
+R6    The engine wait and the              moderate  The wait is defined from the table      proof of the bound with
       ``next_pair`` relation had no                  request to the landing edge; the        every input free; probes in
       stated check                                   relation follows from the next-state    all 12 runs; equivalence
                                                      functions and reset, stated             with the patched RTL
@@ -420,4 +420,76 @@ R16   The missed overflow could not        minor     Stated: it keeps release 2.
 R17   No remedy was given for a rule or    minor     Stated: rerouting with other guides     sign-off drc and routing
       antenna fault on the M2 to M5                  within M2 to M5; none was found         (run 21)
       nets
+====  ===================================  ========  ======================================  ============================
+
+7. Symbol-start hold and queue flush order (release 2.3)
+========================================================
+
+Three faults of release 2.2's RTL were shown with cases at the ports and,
+for the third, with the crossings' delays skewed within the constraints'
+bound. Each is listed below with the fix and what covers it.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix                                     Covered by
+====  ===================================  ========  ======================================  ============================
+D1    A start taken while the previous     serious   A start acts only once the previous     sos_errors "one tone" and
+      tone 0 is still in the FIFO                    tone 0 has been issued to the lanes     "four carriers", refused on
+      captures over its saved rotation               (design specification, section 15.1)    release 2.2; start probe in
+      word, and one-tone symbols on four                                                     all 12 runs; proof of the
+      carriers lose words                                                                    hold's end (run 23)
+D2    A symbol cut short at 256 or 257     serious   The hold lasts until the tone's last    sos_errors "256 tones" and
+      tones is formed with the next                  subarray visit, not until it leaves     "257 tones" with slow
+      symbol's slopes, because its tone 0            the FIFO                                random egress, refused on
+      still waits behind the FIFO                                                            release 2.2; start probe
+                                                                                             (run 23)
+D3    Both resets together set the flush   serious   The flush and the pointers never        crossing bench: 8,800 swept
+      and zeroed the write pointer at one            change at one edge (section 15.2);      combinations and 2,000
+      edge; with the pointer first at the            every other pair launched together      random trials, release 2.2
+      drain, a stale entry is carried out            was listed with its order               refused (run 23)
+====  ===================================  ========  ======================================  ============================
+
+The benches were written from the specification by engineers who had not
+written the RTL, and the changed RTL, the interface specification
+(sections 2.4, 2.5, 4.1 to 4.3 and 6) and the checks were then given, with
+the requirements alone, to a reviewer who had no part in them. The faults
+shown are listed below with the fix or the reason for none.
+
+====  ===================================  ========  ======================================  ============================
+Case  Failing case                         Severity  Fix or reason for none                  Covered by
+====  ===================================  ========  ======================================  ============================
+W1    The first write after both resets    serious   The bound is counted from the end of    crossing bench, resets of 4
+      waits for the flush's end; a bound             ``reg_rst_n``: 12 cycles (9 by          to 16 cycles, at most 5
+      from the reset's first edge failed             analysis), in section 2.5               seen; fails with a bound
+      for a 12-cycle reset                                                                   of 2
+W2    At power-up a ``reg_rst_n`` that     serious   Stated in section 4.3: at power-up      none in the design; the
+      acts only after the core is up lets            ``reg_rst_n`` asserts at least 2        rule is the integrator's;
+      the drain carry out an arbitrary               ``reg_clk`` cycles before ``rst_n`` is  crossing bench power-up
+      power-up entry; the rule "before               released                                from X passes
+      ``rst_n`` is released" could not be
+      met at the minimum lengths
+W3    "An access that the core had         moderate  Stated: the oldest queued accesses      crossing bench accepts only
+      already started" named internal                taken in the first 3 ``reg_clk``        the oldest accesses, in
+      events                                         cycles after ``reg_rst_n`` acted        order
+W4    The hold's end was given by the      moderate  Section 6.1 states when the             proof of the hold's end
+      partition's ``tone_ready``, which              partition raises ``tone_ready``
+      section 6.1 did not define
+W5    The rotations and the slopes of a    moderate  Stated in sections 2.4 and 6.2: the     none (text); the bench takes
+      start take ``ROT_MAX`` in the cycle            table of the cycle after the start      the table at the act cycle
+      in which it acts and the table one             acts and ``ROT_MAX`` of that cycle; a
+      cycle later                                    write that lands before a held start
+                                                     acts applies to it
+W6    The proof covers the partition's     moderate  The start probe holds the whole         start probe, 12 runs, and
+      lemma only, with the top's flag                property in RTL runs: no send begins    its refusal on release 2.2
+      copied into the harness                        before every written tone 0 has had     (21 violations)
+                                                     its last visit, and no word is
+                                                     captured or leaves while due
+W7    No case puts a ``DELAY`` or          minor     Not added: the register port's          none; listed as open
+      ``ROT_MAX`` write in a hold, the               posted writes cannot be aimed at a
+      four-carrier case uses one set of              window of about 14 cycles from the
+      delays, and the bench takes a                  ports, and the act cycle of a start
+      start's act cycle from ready                   that is not held differs only at a
+                                                     full FIFO
+W8    A disable during a hold, and the     minor     Stated in sections 3.6 and 1.5          none (text)
+      latency figure with a held start,
+      were not given
 ====  ===================================  ========  ======================================  ============================

@@ -260,8 +260,13 @@ The limitations below are known at hand-off.
 - Scan capture is timed by the project's own flat check of both levels, not
   by the sign-off command, and only at the shift period, so no pattern can
   capture at speed.
-- After a symbol shorter than the FIFO, the phase of that symbol is not
-  defined (interface specification, section 4.1).
+- After a symbol of four tones or fewer, the rotation that the neighbour
+  applies to that symbol is not defined (interface specification, section
+  4.1). In releases 1.0 to 2.2 the phase of any symbol shorter than the
+  FIFO is not defined either; from release 2.3 every symbol is formed with
+  its own slopes.
+- At power-up ``reg_rst_n`` must assert at least 2 ``reg_clk`` cycles before
+  ``rst_n`` is released (interface specification, section 4.3).
 
 8. Release 2.0
 ==============
@@ -533,3 +538,40 @@ layers. The integrator sees the changes below.
   differ from release 2.1 are those of V1 to V4 and M2 to M5 at most, as
   ``mask_layers.txt`` lists them. The front-end layers, V0, M1, V5 and every
   layer above stay as in release 2.1.
+
+11. Release 2.3
+===============
+
+11.1 Hand-off
+-------------
+
+Release 2.3 is release 2.2 with two repairs of the top's logic (design
+specification, section 15): a symbol start acts only once the previous
+symbol's tone 0 has been issued to the lanes, and the register queue's
+flush never changes together with a queue pointer. The partition is release
+2.1's, unchanged, and the top is laid out again as the level
+``bfx_top_r23``, whose files keep the name ``bfx_top``. ``make handoff-r23``
+builds the views from a clean checkout into ``build/handoff_r23/``, in the
+folders and with the views of section 9.1, the top's spare map included.
+
+11.2 Changes from release 2.2
+-----------------------------
+
+Nothing changes at the block's boundary or in the partition. The integrator
+sees the changes below.
+
+- A symbol start that arrives before the previous symbol's tone 0 has been
+  issued to the lanes is held with ``ing{c}_ready`` low after its first beat,
+  and acts when ready rises again; its rotations and slopes are taken then
+  (interface specification, sections 2.4, 4.1 and 6.2). Ordinary traffic of
+  792-tone symbols is never held. Every symbol is formed with its own slopes
+  and sends one rotation word with its own rotations.
+- After both resets together, the first register access waits for the end
+  of the queue flush, at most 12 ``reg_clk`` cycles after ``reg_rst_n``
+  ends (section 2.5), and no stale queue entry is carried out.
+- The top is a new layout: its netlist, scan chains and their order, spare
+  map, parasitics, timing models and GDS are all new, so test patterns must
+  be generated again for release 2.3. The outline, pin sides, bumps, grid
+  and spare islands' places come from release 2.1's settings, and the
+  partition's views are release 2.1's.
+

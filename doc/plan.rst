@@ -64,10 +64,12 @@ the contents of the lane pipeline (16 samples for eight stages) to avoid a
 bubble at each tone boundary while egress ready is high.
 
 The FIFO holds 256 tones, fewer than the 792 of a symbol, so tone 0 of a
-symbol has left the FIFO before tone 0 of the next symbol is written. One
-register for the address of the pending symbol start, one saved rotation
-word per carrier and one set of shadow slopes per partition are enough for
-this reason. The start register is needed because a tone word fills all
+full symbol has left the FIFO before tone 0 of the next symbol is written.
+After a symbol cut short the ingress holds the next start until the short
+symbol's tone 0 has been issued to the lanes (section 15.1). One register
+for the address of the pending symbol start, one saved rotation word per
+carrier and one set of shadow slopes per partition are enough for this
+reason. The start register is needed because a tone word fills all
 128 bits of the FIFO. A full FIFO holds 2,048 cycles of lane work.
 
 2. Lane pipeline
@@ -139,9 +141,10 @@ symbols. The split needs only a 7-bit comparison of ``d[15:9]`` with
 ``ROT_MAX`` and a 14-bit negation for each entry, and the pair is selected
 before the comparison so that it fits one cycle.
 
-The rotation word of a symbol is captured when its first beat is accepted
-and sent when its tone 0 leaves the FIFO (interface specification, section
-2.4). In the budget this happens at edge 5, and four words that fall due
+The rotation word of a symbol is captured in the cycle after its start acts,
+which is the cycle after its first beat is accepted unless the start is held
+(section 15.1), and sent when its tone 0 leaves the FIFO (interface
+specification, section 2.4). In the budget this happens at edge 5, and four words that fall due
 together are sent by edge 9, eight cycles before the first egress sample at
 edge 17. The path from the FIFO to egress does not depend on the fill
 level, so neither does the margin. The word can still arrive while the last
@@ -748,13 +751,16 @@ the queue by itself. The pointers are set to zero only when both resets
 act, and the front end decides this alone, so that a reset of the register
 port just after the end of a core reset cannot zero one pointer and not the
 other: while its own reset acts and it sees the core down (``core_up`` low,
-which covers the core's reset and start-up), it zeroes the write pointer,
-takes no access and raises a flush request. The drain zeroes its read
-pointer, drops its request to the engine and takes no entry while it sees
-the flush request, and returns it as the flush acknowledge. The front end
-clears the request once it sees the acknowledge, and takes accesses again
-once the acknowledge has fallen. The interface specification, section 4.3,
-gives the resulting window.
+which covers the core's reset and start-up), it takes no access and raises
+a flush request, with its write pointer unchanged. The drain drops its
+request to the engine, takes no entry and sets its read pointer to the
+synchronized write pointer while it sees the flush request, and returns it
+as the flush acknowledge. Once the front end sees the acknowledge it zeroes
+the write pointer, which the drain's read pointer follows, and it clears the
+request two cycles later. It takes accesses again once the acknowledge has
+fallen. The flush request and the pointers never change at one edge
+(section 15.2). The interface specification, section 4.3, gives the
+resulting window.
 
 11.4 Layout change
 ------------------
@@ -1780,3 +1786,155 @@ the ports of the final netlists of releases 2.1 (Q9 refused) and 2.2. The
 egress and rotation traces of the 12 existing runs must equal release
 2.1's. The layer-by-layer comparison of the GDS must find merged shapes
 changed on V1 to V4 and M2 to M5 only, and it refuses release 2.0's top.
+
+15. Release 2.3: symbol-start hold and queue flush order
+========================================================
+
+Release 2.3 is release 2.2 with two repairs of the top's logic: a symbol
+start acts only once the previous symbol's tone 0 has been issued to the
+lanes, and the register queue's flush never changes together with a queue
+pointer. The partition is release 2.1's, unchanged, and the top is laid out
+again from release 2.3's netlist on release 2.1's outline, grid and spare
+islands. The level is ``bfx_top_r23``.
+
+15.1 Symbol-start hold
+----------------------
+
+A carrier keeps one start address in the ingress, one saved rotation word
+and one ``due`` bit in the rotation port, and one shadow slope per subarray
+in the partition. Each serves one symbol start at a time, so a start may
+act only once everything that these hold for the previous symbol has been
+used: the start address when tone 0 is read from the FIFO, the rotation word
+within four cycles of that, and the shadow slopes at the lanes' tone-0
+visit. The last of these is the visit of subarrays 7 and 15, which can come
+long after tone 0 has left the FIFO: the tone still passes the FIFO's output
+register, the strip register of carriers 2 and 3 and the partition's tone
+register, and the lanes may still be busy with the previous symbol's tones.
+
+A tone 0 therefore counts as open in the ingress from its write into the
+FIFO until it has been issued to the lanes, in three parts:
+
+==================  =============================================  ================================================
+Flag                Set                                            Cleared
+==================  =============================================  ================================================
+``start_valid``     tone 0 written into the FIFO                   tone 0 read from the FIFO (``symbol_leave``)
+``first_out``       tone 0 read from the FIFO                      tone 0 taken by the partition
+``first_lanes``     tone 0 taken by the partition                  after a later cycle with ``tone_ready`` high
+==================  =============================================  ================================================
+
+The partition raises ``tone_ready`` only while it holds no tone or while the
+tone it holds issues its last subarray (its sequencer needs
+``!held_next || sub_next == 7``), so the first cycle with ``tone_ready`` high
+after it took tone 0 is the cycle of that tone's subarray 7 visit or a later
+one. A proof by k-induction on the sequencer, with every input free, holds
+this for the flag as the ingress forms it, and the same proof finds a
+counterexample for a flag that ends at the take.
+
+A start decoded while a tone 0 is open keeps its first beat and closes the
+port, as release 2.2 did while a tone 0 was in the FIFO, and acts in the
+first cycle with no tone 0 open. ``ing{c}_ready`` rises in that cycle, and
+the start's slope send and rotation capture follow from the next. A start
+decoded with no tone 0 open acts at once, as before. The slopes of a held
+start reach the shadows three cycles after it acts at the earliest, later
+than the previous tone 0's visit of every subarray. Its tone 0 is written
+no earlier than the cycle after it acts and leaves the FIFO one cycle later
+at the earliest, after its capture. The previous symbol's word fell due at
+least 11 cycles before the start acts, so it has been sent, and two tone 0s
+of one carrier leave the FIFO at least 13 cycles apart, so the one ``due``
+bit of each carrier is served, lowest carrier first, within four cycles, as
+the interface specification, section 2.4, requires.
+
+A symbol of 792 tones leaves its tone 0 thousands of cycles before the next
+start, so ordinary traffic never holds a start and the symbol timing of
+section 1.3 is unchanged. After a symbol cut short the next start now waits
+for its tone 0, and a stream of one-tone symbols takes at least 13 cycles a
+symbol instead of 3. For symbols of four tones or fewer the next rotation
+word can still pass the short symbol's last tone-0 sample, because the
+output FIFOs hold up to two tones, and the interface specification leaves
+the neighbour's rotation of such a symbol undefined.
+
+15.2 Queue flush order
+----------------------
+
+In release 2.2 both resets together set the front end's flush request and
+zeroed its write pointer at one ``reg_clk`` edge. The two cross on separate
+synchronizers, so the drain could see the zeroed pointer one core cycle
+before the flush, take the entry at its read pointer and start it in the
+engine. In release 2.3 the front end raises the flush with its pointer
+unchanged. The drain, while it sees the flush, takes nothing and sets its
+read pointer to the synchronized write pointer, so its side of the queue is
+empty; the pointer has not moved since the last access was taken, at least
+one ``reg_clk`` cycle before the flush. Once the front end sees the
+acknowledge, the drain follows the pointer and takes nothing, so the front
+end zeroes the write pointer then, and clears the flush two ``reg_clk``
+cycles (10 ns) later. The zeroed pointer reaches the drain within the 1 ns
+bound of the constraints and its synchronizer within three more core cycles,
+so the drain's pointer equals it before the end of the flush arrives. The
+front end takes no access until the acknowledge has fallen, after the drain
+has stopped following.
+
+Every pair of signals that one edge launches across the two clock domains,
+or between the core and the TAP, was listed with where the receiver uses
+them together:
+
+================================  ===========================  ===================================================
+Signals launched together         Used together in             Order at the receiver
+================================  ===========================  ===================================================
+flush request and write pointer   drain, ``take``              release 2.2: none, the fault; release 2.3: never
+(both resets together)                                         launched together
+flush acknowledge and read        front end, ``take`` and      accesses wait for the acknowledge to fall, many
+pointer                           ``used``                     cycles after the pointer last moved
+queue entry and write pointer     drain, entry taken           entry held; taken two core cycles after its
+                                                               pointer, within the 1 ns bound
+engine read data and read         front end, read answer       read data written before the access ends
+pointer
+BIST acknowledge and busy, done,  TAP status                   done and refused shown only once the acknowledge
+refused                                                        has fallen; busy shown alone
+BIST request and mask             BIST control, start          mask held under the request, taken two core
+                                                               cycles after it
+BIST done and fail bits           TAP status                   fail bits shown only under the synchronized done
+================================  ===========================  ===================================================
+
+The flush and its pointer were the only pair used together without an
+order, so the crossing constraints and the synchronizers are unchanged.
+
+15.3 Layout
+-----------
+
+The top is laid out again from release 2.3's netlist with release 2.1's
+settings: the outline, strips, bump grid, spare islands, clock tree and
+repair settings are those of ``bfx_top_spare``, and the partition is
+``bfx_carrier_spare`` with its views, unchanged. The new logic is three
+flops in each carrier's ingress and two in the front end, with their
+gates. Placement and routing start afresh, so every cell of the top may
+move; the spare islands stand where release 2.1 fixed them. Release 2.2's
+metal-only change is part of the netlist. The layout's figures are those
+of run 23.
+
+15.4 Targets and verification
+-----------------------------
+
+Every target of release 2.1 holds for release 2.3, with the top's
+global-route overflow measured again. The checks of the repairs are listed
+below.
+
+============================================  ============================================  ==================
+Check                                         Holds                                         Where
+============================================  ============================================  ==================
+start hold, one tone behind 200 (case A),     one word per symbol with its own rotations,   testbench,
+three one-tone symbols and a full one on      tone-0 samples with its own slopes, words     ``sos_errors``
+four carriers (case B), 256 and 257 tones     ahead of the symbol's samples; fails on
+with slow random egress                       release 2.2
+hold flag against the partition's visits      covers every taken tone 0 until its           proof
+                                              subarray 7 visit; a flag ending at the take
+                                              fails
+queue flush with skewed crossings             8,800 swept combinations and 2,000 random     crossing bench
+                                              trials pass; release 2.2 fails 1,070
+first write after both resets together        acknowledged within 13 cycles of the          crossing bench
+                                              ``reg_rst_n`` edge
+start probe, RTL runs                         every send begins with every written tone 0   all 12 runs
+                                              visited; no word captured or left while due;
+                                              fails on release 2.2
+existing testbench runs                       all 12 pass, in the simulator and in          testbench,
+                                              Verilator                                     sign-off
+============================================  ============================================  ==================
