@@ -102,6 +102,24 @@ bfx_top_eco2,setup_slack_ns,0.058112
 bfx_top_eco2,synth_cells,18818
 bfx_top_eco2,timed_endpoints,35214
 bfx_top_eco2,wire_length_um,436025
+bfx_top_r23,bench_latency_cycles,23
+bfx_top_r23,bench_peak_from_ns,25141
+bfx_top_r23,bench_peak_to_ns,73088
+bfx_top_r23,bench_reload_cycles,8709
+bfx_top_r23,bench_symbol_cycles,6336
+bfx_top_r23,cell_area_um2,4733.6
+bfx_top_r23,core_area_um2,84856.6
+bfx_top_r23,die_area_um2,86250
+bfx_top_r23,excepted_endpoints,1534
+bfx_top_r23,exceptions,15
+bfx_top_r23,hold_slack_ns,0.014895
+bfx_top_r23,max_delays_ns,1
+bfx_top_r23,period_ns,1
+bfx_top_r23,power_mw,161.486
+bfx_top_r23,setup_slack_ns,0.04829
+bfx_top_r23,synth_cells,19003
+bfx_top_r23,timed_endpoints,35298
+bfx_top_r23,wire_length_um,434832
 bfx_top_spare,bench_latency_cycles,23
 bfx_top_spare,bench_peak_from_ns,25136
 bfx_top_spare,bench_peak_to_ns,73083
