@@ -1,16 +1,135 @@
 ..
    ==========================================================================
-   release.rst : releases 2.2, 2.1, 2.0, 1.1 and 1.0 of vinita-bfx
+   release.rst : releases 2.3, 2.2, 2.1, 2.0, 1.1 and 1.0 of vinita-bfx
    ==========================================================================
 
 ========================
 vinita-bfx releases
 ========================
 
-1. Release 2.2
+1. Release 2.3
 ==============
 
 1.1 Contents
+------------
+
+Release 2.3 is release 2.2 with two repairs of the top's logic (design
+specification, section 15). Its partition is release 2.1's
+``bfx_carrier_spare``, unchanged, and its top is laid out again from
+release 2.3's netlist on release 2.1's outline, grid and spare islands as
+the level ``bfx_top_r23``, whose files keep the name ``bfx_top``. The
+layout is that of run 23, from the layout files of commit 381548c, and
+``make handoff-r23`` writes its views (integration notes, section 11).
+
+In release 2.2 a symbol start acts as soon as its first beat is decoded,
+while the carrier's one saved rotation word, its one start address and the
+partition's shadow slopes may still serve the previous symbol's tone 0. A
+symbol cut short can then send the next symbol's rotations, lose its word
+altogether when one-tone symbols reach all four carriers at once, or be
+formed with the next symbol's slopes when it has 256 or 257 tones. And both
+resets together set the queue flush and zeroed the write pointer at one
+edge, so that the drain could see the pointer first and carry out a stale
+entry. Release 2.3 holds a start until the previous tone 0 has been issued
+to the lanes, and orders the flush before the pointer moves.
+
+The sign-off command ended SIGNOFF PASS on ``bfx_top_r23``, and ``signoff
+run --release`` passed with 30 checks, record included, and nothing open
+(run 23).
+Every own check of release 2.1 passed on the new top, and so did the
+checks of the repairs, each of which fails on release 2.2's RTL: four
+start-hold cases in the testbench's ``sos_errors`` run, a start probe in
+all 12 runs, a crossing bench of the register queue with every crossing
+bit delayed by 0 to 1 ns, and a proof of the hold's end on the partition's
+sequencer. ``make handoff-r23`` wrote 36 files, every one in its manifest,
+and the top's timing model lay within 0.8 ps of flat timing at SS and FF.
+
+1.2 Changes
+-----------
+
+The changes from release 2.2 are listed below.
+
+- The ingress keeps the previous symbol's tone 0 open from its FIFO write
+  until the first cycle after the partition took it in which the partition
+  is ready again, which is the cycle of its last subarray visit or later. A
+  start decoded meanwhile keeps its first beat, closes the port and acts
+  when ``ing{c}_ready`` rises again; its rotations, slopes and ``ROT_MAX``
+  are taken then (interface specification, sections 2.4, 4.1 and 6.2).
+  Full 792-tone symbols are never held.
+- The register front end raises the queue flush with its pointer unchanged,
+  zeroes the pointer once the drain has answered, and clears the flush two
+  cycles later; the drain's read pointer follows the write pointer during
+  the flush. The first write after both resets together waits for the end
+  of the flush, at most 12 ``reg_clk`` cycles after ``reg_rst_n`` ends
+  (section 2.5). At power-up ``reg_rst_n`` must assert at least 2
+  ``reg_clk`` cycles before ``rst_n`` is released (section 4.3).
+- The top is a new layout: three flops and their gates in each carrier's
+  ingress and two in the front end, with the netlist, scan chains, spare
+  map, parasitics, timing models and GDS all new. The partition and its
+  views are release 2.1's.
+- The testbench gains four start-hold cases in its ``sos_errors`` run and a
+  start probe for the simulator's RTL runs, a crossing bench of the register
+  queue with skewed delays, and a proof on the partition's sequencer. The
+  short-symbol exemption of the sample check is gone.
+- The interface specification states fifteen points more closely, among
+  them the acknowledge of the first write after ``reg_rst_n``, the
+  ``ROT_MAX`` field, when ingress ready and egress valid fall in a reset,
+  and a BIST start with an empty mask.
+- ``make ci`` gains the function checks of release 2.3's sources with the
+  refusals on release 2.2's RTL, and the early sign-off of its top.
+
+1.3 Figures
+-----------
+
+The main figures of release 2.3 are listed below with those of release
+2.2. All of release 2.3's come from run 23, layout of commit 381548c.
+
+==========================================  ======================  ======================  ====================
+Figure                                      Release 2.2 (run 21)    Release 2.3 (run 23)    Limit
+==========================================  ======================  ======================  ====================
+synthesized cells, top                      18,818                  19,003                  -
+setup slack, SS, top                        +58.1 ps                +48.3 ps                0
+hold slack, top                             +16.4 ps                +14.9 ps                0
+flat setup, SS                              +18.9 ps                +18.9 ps                0
+flat hold, SS shift, and FF                 +25.9 ps, +12.0 ps      +26.3 ps, +12.0 ps      0
+clk insertion and spread, both levels (SS)  523.2 ps, 70.0 ps       539.7 ps, 58.6 ps       595 ps, 100 ps
+clock-path slew at SS, worst pin            62.2 ps                 62.2 ps                 66 ps
+peak-run power (SS)                         161.5 mW                161.5 mW                -
+IR drop at peak, sign-off, top              1.62%, 1.58%            1.61%, 1.58%            1.8%
+IR drop at 1.25 times peak, both levels     2.56%, 2.45%            2.56%, 2.45%            3%
+SLVT share, whole design                    9.71%                   9.90%                   28%
+global-route overflow, top (routing)        10 tracks               10 tracks               0
+reload_cycles, symbol_cycles, latency       8,709, 6,336, 23        8,709, 6,336, 23        12,500, 6,336, 26
+coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%; 93.3%,    at least release
+                                            100%                    100%                    1.1's
+==========================================  ======================  ======================  ====================
+
+IR drop figures give VDD first and VSS second.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 2.1 still hold: the top's global-route overflow
+of 10 tracks against the target of 0 (it stands in ``signoff/pending``),
+and the flat hold of +12.0 ps at FF inside the partitions against release
+1.1's +12.8 ps. The following are added.
+
+- After a symbol of four tones or fewer, the next symbol's rotation word can
+  reach the port before that symbol's last tone-0 sample leaves egress, so
+  the neighbour's rotation of it is not defined (interface specification,
+  section 4.1).
+- The proof covers the partition's part of the hold; the whole property is
+  held by the start probe in the simulator's RTL runs, which the sign-off
+  command's testbench may not bind.
+- No test aims a ``DELAY`` or ``ROT_MAX`` write into the window of a held
+  start, and the four-carrier case gives every symbol the same delays.
+- Test patterns must be generated again for release 2.3's netlist.
+- The two mutants of release 1.1 that survive the bench survive here too,
+  both argued equivalent in the record of run 07.
+
+2. Release 2.2
+==============
+
+2.1 Contents
 ------------
 
 Release 2.2 is release 2.1 with one functional fix, a bound on how long a
@@ -43,7 +162,7 @@ releases ended SIGNOFF PASS at every level with every own check passing,
 and it rebuilt the layouts of releases 1.0 to 2.1 equal to runs 15 and 17
 and release 2.2's equal to run 21's, to the byte.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes from release 2.1 are listed below.
@@ -68,7 +187,7 @@ The changes from release 2.1 are listed below.
 - ``make ci`` gains the function checks of release 2.2's sources and the
   refusal of the Q9 case on release 2.1's RTL.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 2.2 are listed below with those of release
@@ -100,7 +219,7 @@ coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%
 IR drop figures give VDD first and VSS second. The changed paths are
 reported before and after in the record of run 21.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 The limitations of release 2.1 still hold, the global-route overflow of
@@ -123,10 +242,10 @@ every route outside the change are kept. The following are added.
 - The two mutants of release 1.1 that survive the bench survive here too,
   both argued equivalent in the record of run 07.
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.1 is release 2.0 with spare cells designed into both levels, so
@@ -153,7 +272,7 @@ at every level with every own check passing, and it rebuilt the layouts of
 releases 1.0, 1.1 and 2.0 equal to run 15's and those of release 2.1 equal
 to run 17's, to the byte.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes from release 2.0 are listed below.
@@ -184,7 +303,7 @@ The changes from release 2.0 are listed below.
   steps in lanes side by side: 9 steps in 11.4 minutes from a clean clone
   of commit 4fa8a7b, against 24.3 minutes for 8 steps one after another.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of release 2.1 are listed below with those of release
@@ -227,7 +346,7 @@ count, since placement gave 181 fewer and the clock-tree stage 113 more,
 and the top adds 195 for 4,079 in the whole design. No spare or clock-tree
 cell is SLVT.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 The limitations of release 2.0 below still hold, except the shift-mode
@@ -254,10 +373,10 @@ hold margin and the flat hold at SS. The following are added.
 - The spare check reads cells, pins and nets, not wires. The final DEFs
   hold no M1 wire in any signal net.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 2.0 is a derivative of release 1.1 on a smaller outline, as it is
@@ -283,7 +402,7 @@ gates on constraints, macros and supplies, the bump sources and the
 equivalence of the placed netlist with the patched RTL. Each check's bad
 case was refused on the compact layout.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes from release 1.1 are listed below.
@@ -301,7 +420,7 @@ The changes from release 1.1 are listed below.
   490.3 ps, within the 595 ps limit.
 - The RTL, testbench and patches are release 1.1's, unchanged.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of release 2.0 are listed below with the run that gave
@@ -335,7 +454,7 @@ link from ``u_reg_engine.rot_max[5]`` into ``u_reg_front.reg_rdata[6]/SI``,
 where the front end is clocked about 19 ps after the core registers beside
 it.
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 The limitations of releases 1.1 and 1.0 below still hold, except the
@@ -363,10 +482,10 @@ slack at SS. The following are added.
 - The peak-run activity of release 1.1's hand-off is stamped with the
   frozen ``tb/activity_names.py``, not the patched copy that made it.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.1 is release 1.0 with ECO 1, posted register writes, as it is
@@ -391,7 +510,7 @@ netlist scan shift through all 20 chains, the four-state reset run and the
 BIST of the 20 SRAMs through the TAP, the floorplan and gates checks, and
 the frozen table against the ECO's cell report.
 
-4.2 Changes
+5.2 Changes
 -----------
 
 The changes from release 1.0 are listed below.
@@ -411,7 +530,7 @@ The changes from release 1.0 are listed below.
   patches in ``eco/``, which make applies to copies in the build folder,
   and a scripted layout stage on the release's routed top.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of release 1.1 are listed below with the run that gave
@@ -436,7 +555,7 @@ cells added and moved by the ECO            -                       1,736, 0 (ru
 IR drop figures give VDD first and VSS second. Release 1.0's reload figure
 is the release 1.1 testbench's reload run on the release 1.0 RTL.
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
 The limitations of release 1.0 below still hold, except the weight reload
@@ -460,10 +579,10 @@ are added or changed.
 - Two mutants of the patched design survive the bench, both among the
   seven of release 1.0 that are argued equivalent in the record of run 07.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.0 is the frequency-domain beam expander as it is handed to chip
@@ -482,7 +601,7 @@ levels, clock slew, SLVT share, IR drop at 1.25 times peak with maps, the
 equivalence of both placed netlists, the netlist scan, reset and BIST runs,
 the floorplan and scan checks and the bump sources.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of run 09 are listed below.
@@ -506,7 +625,7 @@ die area, top and partition                 100,000 and 13,368 um2      100,000 
 
 IR drop figures give VDD first and VSS second.
 
-5.3 Known limitations
+6.3 Known limitations
 ---------------------
 
 The limitations below are known at release.

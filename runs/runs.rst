@@ -54,6 +54,9 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 21   bfx_top_eco2     e3f3a72   routing     +46.2       0           +16.9  -         1    86,250 die
 21   bfx_top_eco2     e3f3a72   sign-off    +58.1       0           +16.4  10        0    86,250 die
 22   bfx_top_eco2     5acea37   sign-off    +58.1       0           +16.4  10        0    86,250 die
+23   bfx_carrier_sp   381548c   sign-off    +17.0       0           +16.6  0         0    13,368 die
+23   bfx_top_r23      381548c   placement   +81.6       0           -      6         -    86,250 die
+23   bfx_top_r23      381548c   sign-off    +48.3       0           +14.9  10        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -64,8 +67,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``13_compact_placement.rst``, ``14_compact_signoff.rst``,
 ``15_release_2_0.rst``, ``16_spare_placement.rst``,
 ``17_spare_signoff.rst``, ``18_partition_hold.rst``,
-``19_release_2_1.rst``, ``20_slvt_share.rst``, ``21_eco2.rst`` and
-``22_release_2_2.rst``. Runs 04
+``19_release_2_1.rst``, ``20_slvt_share.rst``, ``21_eco2.rst``,
+``22_release_2_2.rst`` and ``23_release_2_3.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
@@ -92,5 +95,8 @@ views and the scratch router's faults, and its overflow is release 2.1's,
 not measured again. Its first two rows ran earlier versions of the scripts
 of commit e3f3a72. Run 22 is one clean ``make signoff`` of the five
 releases, which rebuilt the layouts of runs 15, 17 and 21 to the byte; its
-row gives release 2.2's top, and the other levels read as in run 19. ``bfx_carrier_sp`` stands
-for ``bfx_carrier_spare``.
+row gives release 2.2's top, and the other levels read as in run 19. Run 23
+lays out release 2.3's top again from its patched RTL on release 2.1's
+partition, which it rebuilt and signed off again on a new machine with run
+17's figures; its placement row is the placement review's worst group and
+overflow. ``bfx_carrier_sp`` stands for ``bfx_carrier_spare``.
