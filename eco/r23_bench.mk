@@ -67,7 +67,7 @@ r23-start-case: $(R23_BENCH)/case.f
 # its refusal.
 R23_PROBE_TESTS    = workload reload latency vectors config bank_swap delay_split sos_errors backpressure \
                      reset_alone reset_all mbist
-R23_PROBE_ARGS_mbist = +sram_fault=u_psram1.u_macro
+R23_PROBE_FAULT    = +sram_fault=u_psram1.u_macro
 R23_PROBE_CLEAN    = ^FIGURE start_probe sends [0-9]+ captures [0-9]+ violations 0$$
 R23_PROBE_REFUSAL  = ^ERROR: .*bfx_tb_start_probe.sv:[0-9]+: start probe: carrier [0-3]: slope send begins with \
                      [0-9]+ written tone 0s and [0-9]+ visited$$
@@ -75,8 +75,9 @@ R23_PROBE_REFUSAL  = ^ERROR: .*bfx_tb_start_probe.sv:[0-9]+: start probe: carrie
 r23-start-probes: $(R23_BENCH)/pass.f
 	@mkdir -p $(R23_BENCH)/probes
 	@for test in $(R23_PROBE_TESTS); do \
+	  args=""; if [ $$test = mbist ]; then args="$(R23_PROBE_FAULT)"; fi; \
 	  ( timeout $(R23_BENCH_WALL_S) $(call sim_activity,bfx_tb,$<) $(GATE_KIT_CELLS) +test=$$test \
-	      $(R23_PROBE_ARGS_$$test) > $(R23_BENCH)/probes/$$test.log 2>&1; \
+	      $$args > $(R23_BENCH)/probes/$$test.log 2>&1; \
 	    echo $$? > $(R23_BENCH)/probes/$$test.status ) & \
 	done; wait
 	@failed=0; sends=0; \

@@ -88,7 +88,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
      endtask
  
      // ========================================================================
-@@ -2468,6 +2484,285 @@
+@@ -2468,6 +2484,371 @@
      endtask
  
      // ========================================================================
@@ -97,6 +97,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
 +
 +    static task automatic start_hold_cases();
 +      hold_behind_one_tone(2);
++      hold_behind_one_tone(0);
 +      hold_behind_full_fifo(FIFO_TONES);
 +      hold_behind_full_fifo(FIFO_TONES + 1);
 +      hold_four_carriers();
@@ -203,13 +204,28 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
 +    // right behind it. Once B is taken, every delay of the carrier changes
 +    // and is read back, and C follows while B's tone 0 still waits in the
 +    // FIFO. C's start may act only once B's tone 0 has been issued, so B
-+    // keeps the rotations and slopes of its own start.
++    // keeps the rotations and slopes of its own start. While C is held, a
++    // second set of delays and a lower ROT_MAX are written and read back,
++    // and C must take both. ROT_MAX is restored once C has acted.
 +    static task automatic hold_behind_one_tone(int c);
-+      string  name;
-+      longint first;
-+      int     failed_before;
-+      int     slot_b;
-+      int     slot_c;
++      string       name;
++      longint      first;
++      int          failed_before;
++      int          slot_b;
++      int          slot_c;
++      logic [15:0] original [SUBARRAYS];
++      logic [15:0] second   [SUBARRAYS];
++      int          limit_before;
++      int          limit;
++      int          lowest;
++      int          highest;
++      longint      answered;
++      bit          answered_held;
++      int          waited;
++      int          saturated;
++      int          differ_b;
++      int          differ_c;
++      split_t      split;
 +      name = "start hold one tone";
 +      require(name);
 +      for (int k = 0; k < STREAMS; k++) begin
@@ -217,7 +233,11 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
 +      end
 +      failed_before = failures;
 +      clear_rotation_log();
-+      first = symbol_opened[c];
++      for (int s = 0; s < SUBARRAYS; s++) begin
++        original[s] = model_delay[c][s];
++      end
++      limit_before = model_rot_limit;
++      first        = symbol_opened[c];
 +      queue_tone_at(c, random_tone(), 1'b1, cycle + 20);
 +      for (int t = 1; t < HOLD_TONES; t++) begin
 +        queue_tone(c, random_tone(), 1'b0, 0);
@@ -231,21 +251,87 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
 +      end
 +      reg_expect_model(delay_address(c, SUBARRAYS - 1), name);
 +      queue_symbol(c, TONES, 0, 0);
++
++      // second set and ROT_MAX while C is held
++      wait_symbol_taken(c, first + 3);
++      lowest  = ROT_LIMIT;
++      highest = 0;
++      for (int s = 0; s < SUBARRAYS; s++) begin
++        second[s] = fresh_delay(model_delay[c][s]);
++        reg_write(delay_address(c, s), 32'(second[s]));
++        if (int'(second[s][15:9]) < lowest) begin
++          lowest = int'(second[s][15:9]);
++        end
++        if (int'(second[s][15:9]) > highest) begin
++          highest = int'(second[s][15:9]);
++        end
++      end
++
++      // Half-way between the lowest and highest rotation, so the upper
++      // subarrays saturate at a lower n.
++      limit = (lowest + highest) / 2;
++      reg_write(ADDR_ROT_MAX, 32'(limit));
++      reg_expect_model(delay_address(c, SUBARRAYS - 1), name);
++      answered      = cycle;
++      answered_held = start_pending[c] && symbol_opened[c] == first + 3;
++
++      // ROT_MAX restored once C has acted
++      waited = 0;
++      while (start_pending[c] && waited < WAIT_LIMIT) begin
++        @(posedge clk);
++        waited++;
++      end
++      if (start_pending[c]) begin
++        fail($sformatf("carrier %0d: start of C never acted", c));
++      end
++      reg_write(ADDR_ROT_MAX, 32'(limit_before));
++      reg_expect_model(ADDR_ROT_MAX, name);
 +      finish_traffic(WAIT_LIMIT);
 +      clear_start_errors(name);
 +
-+      slot_b = int'((first + 1) % SLOTS);
-+      slot_c = int'((first + 2) % SLOTS);
++      // reference rotations and slopes of B and C
++      slot_b    = int'((first + 1) % SLOTS);
++      slot_c    = int'((first + 2) % SLOTS);
++      saturated = 0;
++      differ_b  = 0;
++      differ_c  = 0;
++      for (int s = 0; s < SUBARRAYS; s++) begin
++        split = delay_split(original[s], limit_before);
++        if (symbol_rotation[c][slot_b][0][s] != split.rotation ||
++            symbol_slope[c][slot_b][0][s] != slope_of(split.residue)) begin
++          differ_b++;
++        end
++        split = delay_split(second[s], limit);
++        if (symbol_rotation[c][slot_c][0][s] != split.rotation ||
++            symbol_slope[c][slot_c][0][s] != slope_of(split.residue)) begin
++          differ_c++;
++        end
++        if (split.rotation != delay_split(second[s], limit_before).rotation) begin
++          saturated++;
++        end
++      end
++
 +      verdict(failures == failed_before, name, $sformatf("carrier %0d: %0d failures while the case ran", c, failures - failed_before));
 +      verdict(symbol_sos_time[c][slot_c] < symbol_rotation_time[c][slot_b], name,
 +              $sformatf("testbench: carrier %0d: C taken at cycle %0d, after the rotation word of B at %0d", c,
 +                        symbol_sos_time[c][slot_c], symbol_rotation_time[c][slot_b]));
++      verdict(answered_held, name,
++              $sformatf("testbench: carrier %0d: second delays read back at cycle %0d, after C acted at %0d", c,
++                        answered, symbol_act_time[c][slot_c]));
++      verdict(saturated > 0, name, $sformatf("testbench: carrier %0d: ROT_MAX %0d changes no rotation of C", c, limit));
++      verdict(differ_b == 0, name,
++              $sformatf("testbench: carrier %0d: reference of B differs from the delays before the first set in %0d subarrays",
++                        c, differ_b));
++      verdict(differ_c == 0, name,
++              $sformatf("testbench: carrier %0d: reference of C differs from the second delays with ROT_MAX %0d in %0d subarrays",
++                        c, limit, differ_c));
 +      check_words(name, c, first, "ABC");
 +      check_samples(name, c, first + 1, "B", 1, "its own slopes");
-+      check_samples(name, c, first + 2, "C", TONES, "the new delays");
-+      note($sformatf("%s: carrier %0d: B taken at cycle %0d, C taken at %0d and acting at %0d, rotation word of B at %0d",
-+                     name, c, symbol_sos_time[c][slot_b], symbol_sos_time[c][slot_c], symbol_act_time[c][slot_c],
-+                     symbol_rotation_time[c][slot_b]));
++      check_samples(name, c, first + 2, "C", TONES, $sformatf("the second delays and ROT_MAX %0d", limit));
++      note({$sformatf("%s: carrier %0d: B taken at cycle %0d, C taken at %0d, second delays read back at %0d, ", name, c,
++                      symbol_sos_time[c][slot_b], symbol_sos_time[c][slot_c], answered),
++            $sformatf("C acting at %0d, rotation word of B at %0d, ROT_MAX %0d lowers %0d rotations", symbol_act_time[c][slot_c],
++                      symbol_rotation_time[c][slot_b], limit, saturated)});
 +    endtask
 +
 +    // Every carrier drains a full symbol P at a slow egress, with A of tones
@@ -374,7 +460,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
      // Run: backpressure
      // ========================================================================
  
-@@ -3286,8 +3581,6 @@
+@@ -3286,8 +3667,6 @@
    function automatic void open_symbol(int c);
      longint symbol;
      int     slot;
@@ -383,7 +469,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
      symbol = symbol_opened[c];
      slot   = int'(symbol % SLOTS);
  
-@@ -3314,9 +3607,9 @@
+@@ -3314,9 +3693,9 @@
      symbol_count[c][slot]         = 0;
      symbol_closed[c][slot]        = 1'b0;
      symbol_truncated[c][slot]     = 1'b0;
@@ -394,7 +480,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
      symbol_tone0_time[c][slot]    = NEVER;
      symbol_first_out[c][slot]     = NEVER;
      symbol_last_tone_out[c][slot] = NEVER;
-@@ -3329,35 +3622,43 @@
+@@ -3329,35 +3708,43 @@
      symbol_bank_base[c][slot]     = 1'b0;
      symbol_ambiguous[c][slot]     = -1;
      symbol_reported[c][slot]      = 1'b0;
@@ -461,7 +547,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
    endfunction
  
    function automatic void ingress_accept(int c, logic [63:0] data, bit sos);
-@@ -3412,6 +3713,7 @@
+@@ -3412,6 +3799,7 @@
      parse_state[c]      = PARSE_DISCARD;
      parse_held[c]       = 1'b0;
      epoch_has_symbol[c] = 1'b0;
@@ -469,7 +555,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
      rot_deadline[c]     = NEVER;
    endfunction
  
-@@ -3679,21 +3981,20 @@
+@@ -3679,21 +4067,20 @@
      if (!symbol_decided[c][slot]) begin
        decide_symbol(c, out_symbol[k]);
      end
@@ -499,7 +585,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
      end
      if (tone == CENTER_BIN) begin
        symbol_dc_out[c][slot][LANE_SUBS * lane + j] = data;
-@@ -3803,6 +4104,7 @@
+@@ -3803,6 +4190,7 @@
      rot_symbol[c]++;
      rotation_log_carrier.push_back(c);
      rotation_log_cycle.push_back(cycle);
@@ -507,7 +593,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
  
      if (vectors_mode) begin
        if (vector_rotation_seen[c] < vector_rotation_count[c]) begin
-@@ -3880,11 +4182,14 @@
+@@ -3880,11 +4268,14 @@
          if (ing_ready[c] === 1'b1 && !model_enable[c] && !ctrl_in_flight[c]) begin
            bench::fail($sformatf("ingress %0d: ready while the carrier is disabled", c));
          end
@@ -523,7 +609,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
            rot_deadline[c] = NEVER;
          end
        end
-@@ -4600,7 +4905,7 @@
+@@ -4600,7 +4991,7 @@
        "config":       watchdog_ns = 300_000.0;
        "bank_swap":    watchdog_ns = 300_000.0;
        "delay_split":  watchdog_ns = 200_000.0;
@@ -532,7 +618,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
        "backpressure": watchdog_ns = 150_000.0;
        "reset_alone":  watchdog_ns = 200_000.0;
        "reset_all":    watchdog_ns = 400_000.0;
-@@ -4645,9 +4950,6 @@
+@@ -4645,9 +5036,6 @@
      bench::add_passes("rotation hold", rotation_hold_passes);
      bench::add_passes("vectors egress", vector_passes);
      bench::add_passes("vectors scoreboard", reference_passes);
@@ -542,7 +628,7 @@ diff -ruN a/tb/bfx_tb.sv b/tb/bfx_tb.sv
      if (survivor_addr.size() > 0) begin
        bench::fail($sformatf("testbench: %0d writes queued at a core reset never read back", survivor_addr.size()));
      end
-@@ -4680,6 +4982,13 @@
+@@ -4680,6 +5068,13 @@
      $finish;
    end
  
