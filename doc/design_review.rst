@@ -483,12 +483,14 @@ W6    The proof covers the partition's     moderate  The start probe holds the w
       copied into the harness                        before every written tone 0 has had     (21 violations)
                                                      its last visit, and no word is
                                                      captured or leaves while due
-W7    No case puts a ``DELAY`` or          minor     Not added: the register port's          none; listed as open
-      ``ROT_MAX`` write in a hold, the               posted writes cannot be aimed at a
-      four-carrier case uses one set of              window of about 14 cycles from the
-      delays, and the bench takes a                  ports, and the act cycle of a start
-      start's act cycle from ready                   that is not held differs only at a
-                                                     full FIFO
+W7    No case puts a ``DELAY`` or          minor     Case A writes a second set of delays    sos_errors "one tone" on
+      ``ROT_MAX`` write in a hold, the               and a new ``ROT_MAX`` inside C's hold   carriers 0 and 2, both
+      four-carrier case uses one set of              and runs on carrier 0 too; not added:   failing with the first set
+      delays, and the bench takes a                  other delays per symbol in case B,      expected; the rest open
+      start's act cycle from ready                   whose holds last about 14 cycles, and
+                                                     the act cycle of a start that is not
+                                                     held, which differs only at a full
+                                                     FIFO
 W8    A disable during a hold, and the     minor     Stated in sections 3.6 and 1.5          none (text)
       latency figure with a held start,
       were not given

@@ -1921,10 +1921,12 @@ below.
 ============================================  ============================================  ==================
 Check                                         Holds                                         Where
 ============================================  ============================================  ==================
-start hold, one tone behind 200 (case A),     one word per symbol with its own rotations,   testbench,
-three one-tone symbols and a full one on      tone-0 samples with its own slopes, words     ``sos_errors``
-four carriers (case B), 256 and 257 tones     ahead of the symbol's samples; fails on
-with slow random egress                       release 2.2
+start hold, one tone behind 200 (case A,      one word per symbol with its own rotations,   testbench,
+carriers 0 and 2, with delays and             tone-0 samples with its own slopes, words     ``sos_errors``
+``ROT_MAX`` written inside the held start),   ahead of the symbol's samples; the held
+three one-tone symbols and a full one on      start takes what was written in its hold;
+four carriers (case B), 256 and 257 tones     fails on release 2.2
+with slow random egress
 hold flag against the partition's visits      covers every taken tone 0 until its           proof
                                               subarray 7 visit; a flag ending at the take
                                               fails

@@ -120,8 +120,9 @@ and the flat hold of +12.0 ps at FF inside the partitions against release
 - The proof covers the partition's part of the hold; the whole property is
   held by the start probe in the simulator's RTL runs, which the sign-off
   command's testbench may not bind.
-- No test aims a ``DELAY`` or ``ROT_MAX`` write into the window of a held
-  start, and the four-carrier case gives every symbol the same delays.
+- The four-carrier case gives every symbol the same delays, and the bench
+  takes a start's act cycle from ``ing{c}_ready``, which for a start that is
+  not held differs only at a full FIFO.
 - Test patterns must be generated again for release 2.3's netlist.
 - The two mutants of release 1.1 that survive the bench survive here too,
   both argued equivalent in the record of run 07.

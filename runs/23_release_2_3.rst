@@ -89,10 +89,11 @@ floorplan, gates, bumps           21, 4 and 875 feed points, all passed
 equivalence                       placed netlist equivalent to release 2.3's RTL; release 2.1's
                                   final netlist refused (not equivalent)
 spare check                       8 of 8; worst spare distance 24.0 um against 25 um
-start-hold cases                  4 of 4 pass on release 2.3; each refused on release 2.2's RTL
-                                  (B's word with A's n, 2 of 4 words on carrier 3, 16 of 16
-                                  tone-0 samples wrong at 256 and 257 tones)
-start probe                       12 of 12 runs, 3,181 sends, 0 violations; 21 violations on
+start-hold cases                  4 of 4 pass on release 2.3, case A on carriers 0 and 2 with
+                                  delays and ``ROT_MAX`` written inside C's hold; each refused on
+                                  release 2.2's RTL (B's word with A's n, 2 of 4 words on carrier
+                                  3, 16 of 16 tone-0 samples wrong at 256 and 257 tones)
+start probe                       12 of 12 runs, 3,184 sends, 0 violations; 19 violations on
                                   release 2.2's RTL in ``sos_errors``
 crossing bench                    8,800 swept combinations and 2,000 random trials pass; release
                                   2.2 fails 1,070 combinations (``ROT_MAX`` reads 20); first write
