@@ -64,7 +64,11 @@ SIGNOFF PASS with 29 checks and wrote the figures, and ``signoff run
    figures: ... synth_cells=19003 die_area_um2=86250 power_mw=161.49 setup_slack_ns=0.04829 hold_slack_ns=0.014895
    SIGNOFF PASS bfx_top_r23: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The two surviving mutants are those of release 1.1, argued equivalent in
+After the start-hold cases gained the writes inside a held start and the
+run on carrier 0 (commit 173c544), the function checks (lock, design,
+bench, coverage, mutants) ran again on the new bench and passed with the
+same figures: 98.3% of lines and 95.2% of branches, 93.3% and 100% of
+mutants caught. The two surviving mutants are those of release 1.1, argued equivalent in
 the record of run 07: the rotation captured at slope pair 1 as well, and
 bit 2 of a lane's ``shadow_start_q`` inverted.
 
