@@ -456,8 +456,9 @@ signoff-r23-own-cases: own-r23-cases
 # The steps run in lanes side by side, the steps of a lane (joined by
 # commas) one after another. The first lanes need nothing built; the
 # others start once the step "shared" has made what several of them read
-# (the patched sources of ECO 1 and the two netlists that releases 2.0 and
-# 2.1 copy), so that no two lanes build the same file. The compact top's
+# (the patched sources of ECO 1 and of release 2.3, and the two netlists
+# that releases 2.0 and 2.1 copy), so that no two lanes build the same
+# file. The compact top's
 # early sign-off reads the partition's views, which the flow step makes,
 # so it follows that step. Each step writes a log of its own; once every
 # lane has ended, the logs are printed in the order of CI_STEPS, each with
@@ -495,8 +496,10 @@ ci:
 	echo "$$passed passed, $$failed failed, $$SECONDS s"; \
 	test $$failed -eq 0
 
-# what several lanes read, made once before they start
-ci-shared: eco-sources $(BUILD)/bfx_carrier/synth.v eco-synth
+# what several lanes read, made once before they start: release 2.3's two
+# lanes both patch its sources, which two lanes side by side would copy
+# over each other
+ci-shared: eco-sources $(BUILD)/bfx_carrier/synth.v eco-synth r23-sources r23-case-sources
 
 ci-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
