@@ -655,7 +655,7 @@ below.
    * - bank swap request during the last tone, after the first-group fetch
      - takes effect at the next fetch point (section 3.4)
    * - delay-table write to carrier ``c`` while carrier ``c``'s slopes are
-       being sent (8 cycles after a symbol start)
+       being sent (8 cycles after a symbol start acts)
      - from release 2.2: the write waits while pairs 0 to 6 are sent, at most 7
        core cycles whatever the ingress does, and lands at the edge that
        ends pair 7, so the finishing symbol uses the table as it stood at
