@@ -42,6 +42,9 @@ all 12 runs, a crossing bench of the register queue with every crossing
 bit delayed by 0 to 1 ns, and a proof of the hold's end on the partition's
 sequencer. ``make handoff-r23`` wrote 36 files, every one in its manifest,
 and the top's timing model lay within 0.8 ps of flat timing at SS and FF.
+One ``make signoff`` from a clean checkout (run 24) rebuilt release 2.3's
+layout equal to run 23's to the byte and passed every step of releases 1.0
+to 2.1 and 2.3; ECO 2's steps, which had left the build, were stopped.
 
 1.2 Changes
 -----------

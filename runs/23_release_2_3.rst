@@ -38,7 +38,8 @@ final stage                   setup, hold      +49.1 ps (SS), +14.4 ps
 
 The placement review's static drop was not run in the working build,
 because its power table comes from release 1.1's own IR run, which this
-machine had not built; ``make signoff`` runs it in order.
+machine had not built. ``make signoff`` ran it in order in run 24: 2.54%
+(VDD) and 2.43% (VSS) at 1.25 times the estimated placed power, against 3%.
 
 2. Sign-off
 ===========

@@ -57,6 +57,7 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 23   bfx_carrier_sp   381548c   sign-off    +17.0       0           +16.6  0         0    13,368 die
 23   bfx_top_r23      381548c   placement   +81.6       0           -      6         -    86,250 die
 23   bfx_top_r23      381548c   sign-off    +48.3       0           +14.9  10        0    86,250 die
+24   bfx_top_r23      97ac0eb   sign-off    +48.3       0           +14.9  10        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -68,7 +69,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``15_release_2_0.rst``, ``16_spare_placement.rst``,
 ``17_spare_signoff.rst``, ``18_partition_hold.rst``,
 ``19_release_2_1.rst``, ``20_slvt_share.rst``, ``21_eco2.rst``,
-``22_release_2_2.rst`` and ``23_release_2_3.rst``. Runs 04
+``22_release_2_2.rst``, ``23_release_2_3.rst`` and
+``24_clean_signoff.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
@@ -99,4 +101,9 @@ row gives release 2.2's top, and the other levels read as in run 19. Run 23
 lays out release 2.3's top again from its patched RTL on release 2.1's
 partition, which it rebuilt and signed off again on a new machine with run
 17's figures; its placement row is the placement review's worst group and
-overflow. ``bfx_carrier_sp`` stands for ``bfx_carrier_spare``.
+overflow. Run 24 is one clean ``make signoff`` on the new machine, started
+at commit 7d0060e and pulled to commit 97ac0eb before release 2.3's steps;
+ECO 2's steps, which had left the build, were stopped. It rebuilt run 23's
+layout to the byte, and its row gives release 2.3's top, the other levels
+reading as in runs 15 and 17. ``bfx_carrier_sp`` stands for
+``bfx_carrier_spare``.
