@@ -155,23 +155,31 @@ place_INPUT         := scan_stitch.odb
 cts_INPUT           := place.odb
 route_INPUT         := cts.odb
 final_INPUT         := route.odb
+clock_eco_INPUT     := route.odb
 
 # files that only the stages from the clock tree on read
 cts_EXTRA           := flow/reports.tcl flow/corners.tcl flow/LEVEL.finish.cfg.tcl
 route_EXTRA         := $(cts_EXTRA)
 final_EXTRA         := $(cts_EXTRA)
+clock_eco_EXTRA     := $(cts_EXTRA) flow/LEVEL.clock_eco.cfg.tcl
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
+# The stage clock_eco moves clock buffers on the routed database. Only a
+# level that names it as the input of its final stage has it.
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route clock_eco final
+
+# the checkpoint that stage $(2) of level $(1) reads: the level's own, else the stage's
+stage_input = $(or $($(1)_$(2)_INPUT),$($(2)_INPUT))
 
 define layout_stage
-$(BUILD)/%/$(1).stamp: FORCE | $(BUILD)/%/$$($(1)_INPUT) $$$$(call block_lefs,$$$$*)
-	@$$(STAMP) $$@ $(BUILD)/$$*/$$($(1)_INPUT) flow/$(1).tcl flow/session.tcl \
+$(BUILD)/%/$(1).stamp: FORCE | $(BUILD)/%/$$$$(call stage_input,$$$$*,$(1)) $$$$(call block_lefs,$$$$*)
+	@$$(STAMP) $$@ $(BUILD)/$$*/$$(call stage_input,$$*,$(1)) flow/$(1).tcl flow/session.tcl \
 	  flow/$$*.cfg.tcl $$($$*_SETTINGS) $$($$*_SDC) $$(call block_lefs,$$*) $$(call block_libs,$$*) \
 	  $$(subst LEVEL,$$*,$$($(1)_EXTRA)) $$(if $$($(1)_EXTRA),$$(call block_fast_libs,$$*)) \
 	  --word "$$(PNR_VERSION)" --word "$$(LAYOUT_DONT_USE)" $$(if $$($(1)_EXTRA),--word "$$(FAST_LIB_FILES)")
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
-	$$(call layout_env,$$*) $$(call pnr_run,flow/$(1).tcl,$(BUILD)/$$*/logs/$(1).log) \
+	$$(call layout_env,$$*) STAGE_INPUT=$$(basename $$(call stage_input,$$*,$(1))) \
+	  $$(call pnr_run,flow/$(1).tcl,$(BUILD)/$$*/logs/$(1).log) \
 	  > /dev/null 2>&1 || (tail -30 $(BUILD)/$$*/logs/$(1).log; exit 1)
 endef
 
@@ -206,6 +214,12 @@ $(BUILD)/%/route.png: $(BUILD)/%/route.def flow/picture.tcl
 	$(call layout_env,$*) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/logs/route_picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/logs/route_picture.log; exit 1)
+
+# the final layout, where an ECO stage changed the routed one
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl
+	$(call layout_env,$*) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/logs/final_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/logs/final_picture.log; exit 1)
 
 # ---------------------------------------------------------------- hand-off views
 
@@ -413,7 +427,7 @@ signoff-eco-own-cases: own-eco-cases eco-frozen-case
 
 # the compact top from the patched RTL to GDS, with its pictures and its
 # placement review
-signoff-compact: compact $(COMPACT_BUILD)/route.png compact-place-review
+signoff-compact: compact $(COMPACT_BUILD)/final.png $(COMPACT_BUILD)/clock_eco.png compact-place-review
 
 signoff-compact-own: own-compact
 

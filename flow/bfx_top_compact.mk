@@ -20,7 +20,22 @@ bfx_top_compact_SETTINGS  := flow/bfx_top.cfg.tcl flow/bfx_top.finish.cfg.tcl co
                              constraints/bfx_top.common.tcl constraints/bfx_top.scan.tcl \
                              constraints/bfx_top_compact.clock.tcl
 
+# The routed top's final stage reads the database of the clock ECO, which
+# moves two clock buffers whose input wires broke the clock-path slew limit
+# on sign-off's extraction.
+bfx_top_compact_final_INPUT := clock_eco.odb
+
 compact: $(call block_lefs,bfx_top_compact) $(COMPACT_BUILD)/final.gds
+
+# the clock ECO's buffers and their nets, over the south-west of the core
+COMPACT_ECO_CELLS := clock_trunk_buffer_3 clkbuf_1_0_0_clock_registers
+COMPACT_ECO_AREA  := 40 0 240 160
+
+$(COMPACT_BUILD)/clock_eco.png: $(COMPACT_BUILD)/final.def flow/clock_eco_picture.tcl
+	$(call layout_env,bfx_top_compact) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CELLS="$(COMPACT_ECO_CELLS)" \
+	  PICTURE_AREA="$(COMPACT_ECO_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash \
+	  flow/clock_eco_picture.tcl > $(COMPACT_BUILD)/logs/clock_eco_picture.log 2>&1 \
+	  || (tail -20 $(COMPACT_BUILD)/logs/clock_eco_picture.log; exit 1)
 compact-place: $(call block_lefs,bfx_top_compact) $(COMPACT_BUILD)/place.odb
 
 # ---------------------------------------------------------------- synthesis

@@ -7,8 +7,9 @@ source flow/reports.tcl
 source flow/corners.tcl
 source $::env(FINISH_CONFIG)
 
+# The routed database, or the one that an ECO stage made from it
 set ::clock_tree_built 1
-open_corners route
+open_corners $::env(STAGE_INPUT)
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- checks
