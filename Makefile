@@ -431,7 +431,7 @@ signoff-compact: compact $(COMPACT_BUILD)/final.png $(COMPACT_BUILD)/clock_eco.p
 
 signoff-compact-own: own-compact
 
-signoff-compact-own-cases: own-compact-cases check-floorplan-compact-case
+signoff-compact-own-cases: own-compact-cases check-floorplan-compact-case compact-clock-eco-case
 
 # both levels of release 2.1 with their spare islands, from release 1.1's
 # netlists to GDS, with their pictures and placement review

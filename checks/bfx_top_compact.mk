@@ -87,6 +87,35 @@ own-compact-cases: | $(ECO_SOURCE_DIR)/.patched
 	  IR_CASE_TOP=$(COMPACT_BUILD)/final.odb
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-eco-cases $(compact_gate_settings)
 
+# The clock-path slew check must refuse the routed top as it stood before
+# the clock ECO, whose trunk and register-tree wires broke the 66 ps limit
+# on sign-off's extraction. The ECO moves cells only, so the final netlist
+# serves that layout too.
+COMPACT_BEFORE_ECO = $(COMPACT_OWN)/cases/before_clock_eco
+
+.PHONY: compact-clock-eco-case
+
+compact-clock-eco-case: TIMING_TOP = $(COMPACT_BEFORE_ECO)
+compact-clock-eco-case: PNR_THREADS = $(TIMING_THREADS)
+compact-clock-eco-case: $(COMPACT_BUILD)/route.def $(COMPACT_BUILD)/final.v $(BUILD)/bfx_carrier/check.spef \
+                        $(call block_lefs,bfx_top_compact)
+	rm -rf $(COMPACT_BEFORE_ECO)
+	mkdir -p $(COMPACT_BEFORE_ECO)/logs
+	cp $(COMPACT_BUILD)/route.def $(COMPACT_BEFORE_ECO)/final.def
+	cp $(COMPACT_BUILD)/final.v $(COMPACT_BEFORE_ECO)/final.v
+	BLOCK_LEFS="$(call block_lefs,bfx_top_compact)" EXTRACT_DEF=$(COMPACT_BEFORE_ECO)/final.def \
+	  EXTRACT_SPEF=$(COMPACT_BEFORE_ECO)/check.spef \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(TIMING_THREADS) checks/extract.tcl \
+	  > $(COMPACT_BEFORE_ECO)/logs/check_spef.log 2>&1 || (tail -20 $(COMPACT_BEFORE_ECO)/logs/check_spef.log; exit 1)
+	@echo "==== the compact top before the clock ECO, slow corner"
+	@$(call timing_session,ss,func,constraints/bfx_top_compact.func.sdc,$(COMPACT_BEFORE_ECO)/reports,$(COMPACT_BEFORE_ECO)/logs/flat.log)
+	@$(call timing_refused,$(COMPACT_BEFORE_ECO)/reports/slew_ss_func.txt,clock_slew)
+	@grep -q "^FAIL clock_slew .* at clock_trunk_buffer_4/A$$" $(COMPACT_BEFORE_ECO)/reports/slew_ss_func.txt \
+	  || { echo "the trunk pin was not named"; exit 1; }
+	@grep -E "^ +[0-9.]+ +66 .*clkbuf_2_0_0_clock_registers/A$$" $(COMPACT_BEFORE_ECO)/reports/slew_ss_func.txt \
+	  || { echo "the register-tree pin was not listed"; exit 1; }
+	@echo "compact-clock-eco-case: the slew check refused the layout before the clock ECO"
+
 # ---------------------------------------------------------------- all checks
 
 # Each check runs even when an earlier one failed, and the last line counts

@@ -2,11 +2,14 @@
 # timing.mk : flat timing, clock tree, clock slew and SLVT checks
 # ============================================================================
 
-# The checks read the final netlists and parasitics that stand in $(BUILD)
-# and never start the layout flow. Each session loads one corner only.
+# The checks read the final netlists that stand in $(BUILD), with
+# parasitics that OpenROAD extracts from the final DEF as sign-off does, and
+# never start the layout flow. Each session loads one corner only. The
+# clock-path slew limit holds at every corner, so the typical one is timed
+# too.
 TIMING_DIR     := $(BUILD)/own/timing
 TIMING_THREADS ?= 4
-TIMING_CORNERS := ss ff
+TIMING_CORNERS := ss tt ff
 TIMING_MODES   := func shift mbist capture
 
 # ---------------------------------------------------------------- limits
@@ -38,7 +41,26 @@ timing_case_capture := test_mode=1 scan_en=0
 # ---------------------------------------------------------------- sessions
 
 timing_libs_ss := $(LIB_FILES)
+timing_libs_tt := $(TYPICAL_LIB_FILES)
 timing_libs_ff := $(FAST_LIB_FILES)
+
+# ---------------------------------------------------------------- parasitics
+
+# The router's extraction gave a long clock wire of the compact top a
+# far-end slew 12 ps under the one that sign-off reads, so the checks read
+# OpenROAD's extraction with the kit's rules and via resistances. Where a
+# level holds partitions, their LEF comes from the level's views.
+EXTRACT_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+
+$(BUILD)/%/check_spef.stamp: FORCE | $(BUILD)/%/final.def $$(call block_lefs,$$*)
+	@$(STAMP) $@ $(BUILD)/$*/final.def checks/extract.tcl $(call block_lefs,$*) $(TECH_LEF) \
+	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules --word "$(EXTRACT_VERSION)"
+
+$(BUILD)/%/check.spef: $(BUILD)/%/check_spef.stamp
+	BLOCK_LEFS="$(call block_lefs,$*)" EXTRACT_DEF=$(BUILD)/$*/final.def EXTRACT_SPEF=$@.part \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(TIMING_THREADS) checks/extract.tcl \
+	  > $(BUILD)/$*/logs/check_spef.log 2>&1 || (tail -20 $(BUILD)/$*/logs/check_spef.log; exit 1)
+	mv $@.part $@
 
 # the top's layout that the checks read: the release's, the ECO's or the
 # compact top's, with the mode constraints of its level
@@ -48,8 +70,8 @@ TIMING_LEVEL   ?= bfx_top
 # the partition's layout, which a release may lay out again
 TIMING_CARRIER ?= $(BUILD)/bfx_carrier
 
-TIMING_LAYOUT  := $(TIMING_TOP)/final.v $(TIMING_TOP)/final.spef \
-                  $(TIMING_CARRIER)/final.v $(TIMING_CARRIER)/final.spef
+TIMING_LAYOUT  := $(TIMING_TOP)/final.v $(TIMING_TOP)/check.spef \
+                  $(TIMING_CARRIER)/final.v $(TIMING_CARRIER)/check.spef
 TIMING_SCRIPTS := checks/flat_timing.tcl checks/clock_tree.tcl checks/clock_slew.tcl \
                   $(addprefix constraints/bfx_top.,$(addsuffix .sdc,$(TIMING_MODES)) common.tcl scan.tcl) \
                   $(SIGNOFF_HOME)/sdc.tcl $(if $(filter-out bfx_top,$(TIMING_LEVEL)),$(wildcard constraints/$(TIMING_LEVEL).*))
@@ -60,9 +82,9 @@ TIMING_LIMITS  := $(INSERTION_LIMIT_PS) $(INSERTION_BUDGET_PS) $(SKEW_LIMIT_PS) 
 timing_env = TIMING_CORNER=$(1) TIMING_MODE=$(2) SDC_FILE=$(3) REPORT_DIR=$(4) \
              MODE_CASE="$(timing_case_$(2))" \
              CORNER_LIB_FILES="$(timing_libs_$(1))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
-             DESIGN=bfx_top TOP_NETLIST=$(TIMING_TOP)/final.v TOP_SPEF=$(TIMING_TOP)/final.spef \
+             DESIGN=bfx_top TOP_NETLIST=$(TIMING_TOP)/final.v TOP_SPEF=$(TIMING_TOP)/check.spef \
              BLOCK=bfx_carrier BLOCK_NETLIST=$(TIMING_CARRIER)/final.v \
-             BLOCK_SPEF=$(TIMING_CARRIER)/final.spef \
+             BLOCK_SPEF=$(TIMING_CARRIER)/check.spef \
              CLOCK_TREE_MODE=func TREE_CLOCK=clk TREE_BLOCK_PIN=clk \
              INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) INSERTION_BUDGET_PS=$(INSERTION_BUDGET_PS) \
              SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SKEW_BUDGET_PS=$(SKEW_BUDGET_PS) \
@@ -75,7 +97,7 @@ timing_session = $(call timing_env,$(1),$(2),$(3),$(4)) $(call pnr_run,checks/fl
 timing_corner = $(word 1,$(subst _, ,$(1)))
 timing_mode   = $(word 2,$(subst _, ,$(1)))
 
-$(TIMING_DIR)/flat_%.stamp: FORCE
+$(TIMING_DIR)/flat_%.stamp: FORCE | $(TIMING_TOP)/check.spef $(TIMING_CARRIER)/check.spef
 	@$(STAMP) $@ $(TIMING_LAYOUT) $(TIMING_SCRIPTS) --word "$(PNR_VERSION)" \
 	  --word "$(timing_libs_$(call timing_corner,$*)) $(MACRO_LIB_FILES)" --word "$(TIMING_LIMITS)" \
 	  --word "$(timing_case_$(call timing_mode,$*))"$(if $(TIMING_SLEW_PS), --word "$(TIMING_SLEW_PS)")
@@ -122,7 +144,7 @@ TIMING_CARRIER_DIR    = $(TIMING_DIR)/$(TIMING_CARRIER_LEVEL)
 timing_carrier_env = TIMING_SCOPE=partition TIMING_CORNER=$(1) TIMING_MODE=$(2) SDC_FILE=$(3) REPORT_DIR=$(4) \
                      CORNER_LIB_FILES="$(timing_libs_$(1))" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" \
                      BLOCK=bfx_carrier BLOCK_NETLIST=$(TIMING_CARRIER)/final.v \
-                     BLOCK_SPEF=$(TIMING_CARRIER)/final.spef CLOCK_SLEW_INFO_PS=$(CLOCK_SLEW_INFO_PS) \
+                     BLOCK_SPEF=$(TIMING_CARRIER)/check.spef CLOCK_SLEW_INFO_PS=$(CLOCK_SLEW_INFO_PS) \
                      $(if $(TIMING_CARRIER_SLEW_PS),CLOCK_SLEW_REQUIRED_PS=$(TIMING_CARRIER_SLEW_PS))
 
 # one partition session: $(1) corner, $(2) mode, $(3) constraints, $(4) reports, $(5) log
@@ -133,8 +155,8 @@ ifneq ($(TIMING_CARRIER_LEVEL),)
 
 TIMING_CHECKS_CARRIER := $(foreach corner,$(TIMING_CORNERS),partition_slew_$(corner))
 
-$(TIMING_CARRIER_DIR)/slew_%.stamp: FORCE
-	@$(STAMP) $@ $(TIMING_CARRIER)/final.v $(TIMING_CARRIER)/final.spef checks/flat_timing.tcl checks/clock_slew.tcl \
+$(TIMING_CARRIER_DIR)/slew_%.stamp: FORCE | $(TIMING_CARRIER)/check.spef
+	@$(STAMP) $@ $(TIMING_CARRIER)/final.v $(TIMING_CARRIER)/check.spef checks/flat_timing.tcl checks/clock_slew.tcl \
 	  $(wildcard constraints/bfx_carrier.* constraints/$(TIMING_CARRIER_LEVEL).*) $(SIGNOFF_HOME)/sdc.tcl \
 	  --word "$(PNR_VERSION)" --word "$(timing_libs_$(call timing_corner,$*)) $(MACRO_LIB_FILES)" \
 	  --word "$(CLOCK_SLEW_INFO_PS) $(TIMING_CARRIER_SLEW_PS)"
@@ -207,7 +229,7 @@ own-timing-cases:
 	@echo "==== one copy's clock held back by 700 ps, fast corner"
 	@$(call timing_session,ff,func,tests/cases/timing_clock_delay/func.sdc,$(TIMING_CASES)/clock_delay,$(TIMING_CASES)/logs/clock_delay.log)
 	@$(call timing_refused,$(TIMING_CASES)/clock_delay/flat_ff_func.txt,flat_setup flat_hold)
-	@grep -q "^FAIL flat_setup .*(u_carrier3 out)" $(TIMING_CASES)/clock_delay/flat_ff_func.txt \
+	@grep -Eq "^  u_carrier3 +out +setup +-[0-9.]+ +-[0-9.]+ +[1-9]" $(TIMING_CASES)/clock_delay/flat_ff_func.txt \
 	  || { echo "not refused across the boundary of u_carrier3"; exit 1; }
 	@$(call timing_refused,$(TIMING_CASES)/clock_delay/clock_ff.txt,clock_insertion clock_skew)
 	@echo "==== clock-path slew limit of 60 ps, slow corner"
