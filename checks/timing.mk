@@ -48,16 +48,18 @@ timing_libs_ff := $(FAST_LIB_FILES)
 
 # The router's extraction gave a long clock wire of the compact top a
 # far-end slew 12 ps under the one that sign-off reads, so the checks read
-# OpenROAD's extraction with the kit's rules and via resistances. Where a
-# level holds partitions, their LEF comes from the level's views.
+# OpenROAD's extraction with the kit's rules and via resistances. The top
+# reads the LEF of the partition that the checks take.
 EXTRACT_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 
-$(BUILD)/%/check_spef.stamp: FORCE | $(BUILD)/%/final.def $$(call block_lefs,$$*)
-	@$(STAMP) $@ $(BUILD)/$*/final.def checks/extract.tcl $(call block_lefs,$*) $(TECH_LEF) \
+check_spef_lefs = $(if $(filter $(TIMING_TOP),$(BUILD)/$(1)),$(TIMING_CARRIER)/views/bfx_carrier.lef)
+
+$(BUILD)/%/check_spef.stamp: FORCE | $(BUILD)/%/final.def $$(call check_spef_lefs,$$*)
+	@$(STAMP) $@ $(BUILD)/$*/final.def checks/extract.tcl $(call check_spef_lefs,$*) $(TECH_LEF) \
 	  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules --word "$(EXTRACT_VERSION)"
 
 $(BUILD)/%/check.spef: $(BUILD)/%/check_spef.stamp
-	BLOCK_LEFS="$(call block_lefs,$*)" EXTRACT_DEF=$(BUILD)/$*/final.def EXTRACT_SPEF=$@.part \
+	BLOCK_LEFS="$(call check_spef_lefs,$*)" EXTRACT_DEF=$(BUILD)/$*/final.def EXTRACT_SPEF=$@.part \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(TIMING_THREADS) checks/extract.tcl \
 	  > $(BUILD)/$*/logs/check_spef.log 2>&1 || (tail -20 $(BUILD)/$*/logs/check_spef.log; exit 1)
 	mv $@.part $@
