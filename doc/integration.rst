@@ -267,6 +267,13 @@ The limitations below are known at hand-off.
   its own slopes.
 - At power-up ``reg_rst_n`` must assert at least 2 ``reg_clk`` cycles before
   ``rst_n`` is released (interface specification, section 4.3).
+- The SPEF of each level and the partition's timing models come from the
+  router's extraction, which splits a long wire into many pieces. The
+  sign-off extraction keeps it as one resistor between two halves of its
+  capacitance and reads its far end slower: on release 2.0's routed top
+  before its clock ECO, a 127 um clock wire ended at under 60.1 ps on the
+  router's SPEF and at 72.5 ps at SS on the sign-off one. The project's own
+  timing checks read OpenROAD's extraction, equal to the sign-off one.
 
 8. Release 2.0
 ==============
@@ -340,8 +347,10 @@ resets, the modes and the function are those of release 1.1.
   and north edges instead of 25 um, and the column at x = 375 um of release
   1.1 is dropped, because it would fall on the east edge.
 - The constraints of every mode limit the slew of every clock path to
-  66 ps at SS (``set_max_transition -clock_path``), and the block's own
-  tree is built to it.
+  66 ps (``set_max_transition -clock_path``), and the block's own tree
+  meets it at SS, TT and FF on the sign-off extraction once its clock ECO
+  has moved two clock buffers on the routed top (design specification,
+  section 16).
 - The clock arrival figures of section 2 are release 1.1's. Those of
   release 2.0 are given by its timing models.
 

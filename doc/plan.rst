@@ -1016,10 +1016,12 @@ skew of all registers of both levels               60 ps           45 ps        
 Sign-off reads the slew at the register clock pins at the typical corner,
 against 60 ps (47.9 ps on release 1.1). The constraints of the compact top
 also limit the slew of every clock path at the slow corner
-(``set_max_transition -clock_path``). The project's own check reads the
-slew at every pin of every clock tree (buffers, gates, multiplexers and
-clock pins) at each corner and mode of the final layout, and ``make
-signoff`` fails where one is over.
+(``set_max_transition -clock_path``), and that limit holds at every
+corner. The project's own check reads the slew at every pin of every
+clock tree (buffers, gates, multiplexers and clock pins) at SS, TT and FF
+in each mode of the final layout, on OpenROAD's extraction of it (section
+16), and ``make signoff`` fails where one is over. The sign-off command's
+electrical check shows no clock-path limit.
 
 The limit is derived from release 1.1's routed top, on which the SS and TT
 slews of every clock-path pin were read with the same parasitics. The
@@ -1033,18 +1035,22 @@ at SS, so a limit of 66 ps at SS keeps every clock pin within the typical
 limit. The ratio is one of release 1.1's drivers. Over the whole tree it
 falls to 1.06 where a wire alone sets the slew, which would give 63.6 ps,
 and sign-off itself reads the register clock pins at the typical corner.
-The tree is built to meet 66 ps at SS. On the routed compact top of run
-14 the top's tree reads 61.0 ps at most at SS and 46.1 ps at most at TT,
-and the partition's tree, release 1.1's own, 63.5 ps at SS, so both levels
-meet the limit. Release 1.x's tree has two pins
-over it, listed below, and both lie at the far end of an unrepeated wire
-from the cross.
+The tree is built to meet 66 ps at SS. On the router's parasitics the
+routed compact top of run 14 read 61.0 ps at most at SS, but on the
+sign-off extraction two of its pins were over the limit at the end of
+long single wires, 72.5 ps at SS on the trunk's last repeater and 68.0 ps
+on the register tree's west branch. The clock ECO of section 16 brings the
+top's tree to 63.8 ps at SS, 59.5 ps at TT and 58.0 ps at FF at most, and
+the partition's tree, release 1.1's own, reads 63.6 ps at SS (run 25).
+Release 1.x's tree, which no clock-path limit binds, has seven pins over
+66 ps at SS on run 25's parasitics. The two worst are listed below; both
+lie at the far end of an unrepeated wire from the cross.
 
 =====================================================================  ==========
 Pin of release 1.1's tree                                              Slew at SS
 =====================================================================  ==========
-input of the scan clock's delay chain at the test clock multiplexer    114.3 ps
-input of the west branch's first delay buffer                          87.6 ps
+input of the scan clock's delay chain at the test clock multiplexer    125.7 ps
+input of the west branch's first delay buffer                          100.8 ps
 =====================================================================  ==========
 
 The repeaters every 50 um on the branches and on the way down to the test
@@ -1511,7 +1517,8 @@ hold slack at SS and FF, every mode             0 or more, both levels and flat,
                                                 at no figure below release 1.1's worst
                                                 (+12.8 ps flat at FF)
 insertion and skew of ``clk``, both levels      595 ps, 100 ps                           project script
-clock-path slew at SS, every tree pin           66 ps, at each level and flat            project script
+clock-path slew, every tree pin                 66 ps at SS, TT and FF, each level and   project script
+                                                flat
 IR drop per rail at peak                        1.8% top, 0.6% partition                 sign-off
 IR drop per rail at 1.25x peak, both levels     3%                                       project script
 SLVT share                                      28% of cells                             project script
@@ -1940,3 +1947,48 @@ start probe, RTL runs                         every send begins with every writt
 existing testbench runs                       all 12 pass, in the simulator and in          testbench,
                                               Verilator                                     sign-off
 ============================================  ============================================  ==================
+
+16. Release 2.0: clock ECO of the compact top
+=============================================
+
+16.1 Fault
+----------
+
+The compact top's constraints limit the slew of every clock path to 66
+ps. On the sign-off extraction of the routed top, two clock pins broke the
+limit in the func, shift and mbist modes: ``clock_trunk_buffer_4/A`` with
+72.5, 68.9 and 68.1 ps at SS, TT and FF, and
+``clkbuf_2_0_0_clock_registers/A`` with 68.0 ps at SS. Each ends a single
+wire of over 120 um: 127 um up the vertical channel from the third trunk
+repeater, which legalization had left in the south strip, and 141 um along
+the horizontal channel from ``clkbuf_1_0_0_clock_registers`` beside the
+cross. The sign-off extraction keeps each such wire as one resistor between
+two halves of its capacitance, which gives a slower far end than the
+router's extraction, on which the tree had been built and checked.
+
+16.2 Change
+-----------
+
+Two drivers move along their wires on the routed database, in the stage
+``clock_eco`` between routing and the final stage: the third trunk
+repeater up the vertical channel to (198.6, 54.8) um, and the register
+tree's west branch buffer west along the horizontal channel to (156.9,
+120.7) um. Every other cell is locked while the two are legalized, and
+only the four nets on them are routed again. Every wire of both paths is
+then 93 um or shorter. No cell is added or resized, and the netlist is
+unchanged. The trunk delays every sink of ``clk`` alike by 2 ps at SS, and
+the register tree's east half comes 6 ps later, since its branch buffer
+now shares a longer wire with the west one.
+
+16.3 Checks
+-----------
+
+The project's own timing checks read OpenROAD's extraction of each
+level's final DEF, with the kit's rules and the platform's via resistance
+on every cut layer, which equals the sign-off extraction below the
+header. They run at SS, TT and FF in every mode, at every level of every
+release. A bad case hands the clock-path slew check the compact top's
+routed layout from before the ECO, which it must refuse at the trunk pin.
+The compact top is signed off again, and the other levels, whose layouts
+are unchanged, are read again by the own checks. The layout's figures are
+those of run 25.

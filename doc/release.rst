@@ -84,7 +84,11 @@ The changes from release 2.2 are listed below.
 -----------
 
 The main figures of release 2.3 are listed below with those of release
-2.2. All of release 2.3's come from run 23, layout of commit 381548c.
+2.2. All of release 2.3's come from run 23, layout of commit 381548c,
+except the own timing figures of both columns (flat timing, clock
+insertion and spread, clock-path slew), which come from run 25: it read
+the same layouts again on OpenROAD's extraction, equal to sign-off's, at
+SS, TT and FF, where runs 21 and 23 had read the router's.
 
 ==========================================  ======================  ======================  ====================
 Figure                                      Release 2.2 (run 21)    Release 2.3 (run 23)    Limit
@@ -92,10 +96,10 @@ Figure                                      Release 2.2 (run 21)    Release 2.3 
 synthesized cells, top                      18,818                  19,003                  -
 setup slack, SS, top                        +58.1 ps                +48.3 ps                0
 hold slack, top                             +16.4 ps                +14.9 ps                0
-flat setup, SS                              +18.9 ps                +18.9 ps                0
-flat hold, SS shift, and FF                 +25.9 ps, +12.0 ps      +26.3 ps, +12.0 ps      0
-clk insertion and spread, both levels (SS)  523.2 ps, 70.0 ps       539.7 ps, 58.6 ps       595 ps, 100 ps
-clock-path slew at SS, worst pin            62.2 ps                 62.2 ps                 66 ps
+flat setup, SS                              +25.2 ps                +25.2 ps                0
+flat hold, SS shift, and FF                 +26.7 ps, +11.1 ps      +27.4 ps, +11.1 ps      0
+clk insertion and spread, both levels (SS)  530.6 ps, 69.3 ps       550.9 ps, 60.7 ps       595 ps, 100 ps
+clock-path slew, worst pin, SS and TT       63.2 ps, 57.2 ps        63.2 ps, 57.2 ps        66 ps
 peak-run power (SS)                         161.5 mW                161.5 mW                -
 IR drop at peak, sign-off, top              1.62%, 1.58%            1.61%, 1.58%            1.8%
 IR drop at 1.25 times peak, both levels     2.56%, 2.45%            2.56%, 2.45%            3%
@@ -113,8 +117,9 @@ IR drop figures give VDD first and VSS second.
 
 The limitations of release 2.1 still hold: the top's global-route overflow
 of 10 tracks against the target of 0 (it stands in ``signoff/pending``),
-and the flat hold of +12.0 ps at FF inside the partitions against release
-1.1's +12.8 ps. The following are added.
+and the flat hold of +11.1 ps at FF inside the partitions against the aim
+of release 1.1's +12.8 ps, a figure of the router's parasitics. The
+following are added.
 
 - After a symbol of four tones or fewer, the next symbol's rotation word can
   reach the port before that symbol's last tone-0 sample leaves egress, so
@@ -195,7 +200,9 @@ The changes from release 2.1 are listed below.
 -----------
 
 The main figures of release 2.2 are listed below with those of release
-2.1. All of release 2.2's come from run 21, layout of commit e3f3a72.
+2.1. All of release 2.2's come from run 21, layout of commit e3f3a72,
+except the own timing figures of both columns (flat timing, clock
+insertion and spread), which come from run 25 on OpenROAD's extraction.
 
 ==========================================  ======================  ======================  ====================
 Figure                                      Release 2.1 (run 17)    Release 2.2 (run 21)    Limit
@@ -206,9 +213,9 @@ spare cells used                            -                       0           
 setup slack, SS, top                        +58.1 ps                +58.1 ps                0
 hold slack, top                             +16.4 ps                +16.4 ps                0
 worst changed path, SS setup, top           +91.1 ps (before)       +48.4 ps                0
-flat setup, SS                              +18.9 ps                +18.9 ps                0
-flat hold, SS shift, and FF                 +25.9 ps, +12.0 ps      +25.9 ps, +12.0 ps      0
-clk insertion and spread, both levels (SS)  523.2 ps, 70.0 ps       523.2 ps, 70.0 ps       595 ps, 100 ps
+flat setup, SS                              +25.2 ps                +25.2 ps                0
+flat hold, SS shift, and FF                 +26.7 ps, +11.1 ps      +26.7 ps, +11.1 ps      0
+clk insertion and spread, both levels (SS)  530.6 ps, 69.3 ps       530.6 ps, 69.3 ps       595 ps, 100 ps
 peak-run power (SS)                         161.5 mW                161.5 mW                -
 IR drop at peak, sign-off, top              1.62%, 1.58%            1.62%, 1.58%            1.8%
 IR drop at 1.25 times peak, both levels     2.56%, 2.45%            2.56%, 2.45%            3%
@@ -311,26 +318,29 @@ The changes from release 2.0 are listed below.
 -----------
 
 The main figures of release 2.1 are listed below with those of release
-2.0. All of release 2.1's come from run 17, layout of commit 129d0ce.
+2.0. All of release 2.1's come from run 17, layout of commit 129d0ce, and
+release 2.0's from run 25, run 14's layout with the clock ECO. The own
+timing figures of both columns (flat timing, clock insertion and spread,
+clock-path slew) come from run 25 on OpenROAD's extraction.
 
 ==========================================  ======================  ======================  ====================
-Figure                                      Release 2.0 (run 14)    Release 2.1 (run 17)    Limit
+Figure                                      Release 2.0 (run 25)    Release 2.1 (run 17)    Limit
 ==========================================  ======================  ======================  ====================
 die area, top and partition                 86,250, 13,368 um2      86,250, 13,368 um2      87,500, 13,400 um2
 start utilization, partition                54.0 %                  54.0 % (54.4 % with     54 %
                                                                     the spares)
-setup slack, SS, top and partition          +32.8 ps, +17.7 ps      +58.1 ps, +17.0 ps      0
-hold slack, top and partition               +9.7 ps, +12.4 ps       +16.4 ps, +16.6 ps      0
-flat setup, SS                              +12.1 ps                +18.9 ps                0
-flat hold, SS shift, and FF                 +2.9 ps, +8.4 ps        +25.9 ps, +12.0 ps      0
-clk insertion and spread, both levels (SS)  541.1 ps, 53.3 ps       523.2 ps, 70.0 ps       595 ps, 100 ps
-clock-path slew at SS, worst pin            63.5 ps                 62.2 ps                 66 ps
+setup slack, SS, top and partition          +30.9 ps, +17.7 ps      +58.1 ps, +17.0 ps      0
+hold slack, top and partition               +15.1 ps, +12.4 ps      +16.4 ps, +16.6 ps      0
+flat setup, SS                              +19.6 ps                +25.2 ps                0
+flat hold, SS shift, and FF                 +15.3 ps, +14.1 ps      +26.7 ps, +11.1 ps      0
+clk insertion and spread, both levels (SS)  553.1 ps, 51.1 ps       530.6 ps, 69.3 ps       595 ps, 100 ps
+clock-path slew, worst pin, SS and TT       63.8 ps, 59.5 ps        63.2 ps, 57.2 ps        66 ps
 clock slew at TT, register pins             44.9 ps                 33.2 ps                 60 ps
 peak-run power (SS)                         160.0 mW                161.5 mW                -
 IR drop at peak, sign-off, top              1.60%, 1.57%            1.62%, 1.58%            1.8%
 IR drop at 1.25 times peak, both levels     2.54%, 2.43%            2.56%, 2.45%            3%
 SLVT share of the whole design              7.34%                   9.71% (run 20)          28%
-global-route overflow, top, routing stage   20 tracks               10 tracks               0 tracks
+global-route overflow, top, routing stage   20 tracks (run 14)      10 tracks               0 tracks
 spare distance, partition and top           -                       15.9 um, 24.0 um        17 um, 25 um
 reload_cycles, symbol_cycles, latency       8,709, 6,336, 23        8,709, 6,336, 23        12,500, 6,336, 26
 coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%; 93.3%,    at least release
@@ -362,16 +372,19 @@ hold margin and the flat hold at SS. The following are added.
   run 16, before the clock and scan changes moved the placement).
   Detailed routing clears them with no marker. The item stands in
   ``signoff/pending``.
-- The flat hold at FF is +12.0 ps, 0.8 ps under the aim of release 1.1's
-  +12.8 ps, on paths inside the partitions that read 4.6 ps worse flat
-  than at the partition's own level. A hold repair margin of 24 ps in
+- The flat hold at FF is +11.1 ps (run 25), on paths inside the
+  partitions that read worse flat than at the partition's own level. The
+  aim is release 1.1's worst flat hold at FF: +12.8 ps on the router's
+  parasitics of run 11, which gave release 2.1 +12.0 ps, and +10.5 ps on
+  run 25's. The release is 1.7 ps under the written figure and 0.6 ps over
+  release 1.1 on the same parasitics. A hold repair margin of 24 ps in
   place of 20 ps raised them to +16.4 ps (run 18), but the top laid out
   again on the new views built a clock tree with one pin at 85.9 ps of
   clock-path slew against 66 ps and a flat hold at FF in shift mode of
   +10.6 ps, and was rejected.
-- The spread of the clock across both levels is 70.0 ps, 16.7 ps more than
-  release 2.0's, because the spare flops of the channels hang one buffer
-  below their leaves.
+- The spread of the clock across both levels is 69.3 ps, 18.2 ps more than
+  release 2.0's (run 25), because the spare flops of the channels hang one
+  buffer below their leaves.
 - The corner box at the top's southeast corner holds no island, so a fix
   of the delay tables inside it reaches a spare up to about 26 um away.
 - The spare check reads cells, pins and nets, not wires. The final DEFs
@@ -389,22 +402,30 @@ handed to chip integration. Its function, ports and registers are release
 release 1.1's to the byte. Only the top ``bfx_top`` is laid out again, from
 the patched RTL, through the whole top flow on an outline of 375 by 230 um
 (design specification, section 12). In the repository it is the level
-``bfx_top_compact``. Its layout is that of run 14, and ``make handoff-compact``
-writes its views, listed in the integration notes, section 8.
+``bfx_top_compact``. Its layout is run 14's with the clock ECO of run 25,
+which moves two clock buffers on the routed top so that every clock pin
+meets the clock-path slew limit on the sign-off extraction (design
+specification, section 16). ``make handoff-compact`` writes its views,
+listed in the integration notes, section 8.
 
-The sign-off command ended SIGNOFF PASS on ``bfx_top_compact`` (run 14, 29
+The sign-off command ended SIGNOFF PASS on ``bfx_top_compact`` (run 25, 29
 checks, and the record of its figures), and ``signoff run --release``
-passed on it. One ``make signoff`` from a clean checkout of commit c96a9d8
-built all three releases and rebuilt this layout to the byte (run 15). Every own check of the compact
-layout passed: flat timing of both levels in func, shift, mbist and
-capture at SS and FF, the clock tree across both levels, the clock-path
-slew at every pin of every clock tree at each corner and mode, SLVT share,
-IR drop at 1.25 times peak with maps, the netlist scan shift through all
-20 chains, the four-state reset run, the BIST of the 20 SRAMs through the
-TAP on the final netlist, the floorplan check of the compact outline, the
-gates on constraints, macros and supplies, the bump sources and the
-equivalence of the placed netlist with the patched RTL. Each check's bad
-case was refused on the compact layout.
+passed on it with 30 checks, the record included, and nothing open. One
+``make signoff`` from a clean checkout of commit c96a9d8 built all three
+releases and rebuilt run 14's layout to the byte (run 15), and ``make
+compact`` in a clean clone of commit a3d16d1 rebuilt run 25's layout to the
+byte; no whole ``make signoff`` has run since the clock ECO. Every own
+check of the compact layout passed (run 25): flat timing of both levels in
+func, shift, mbist and capture at SS, TT and FF on OpenROAD's extraction,
+the clock tree across both levels, the clock-path slew at every pin of
+every clock tree at each corner and mode, SLVT share, IR drop at 1.25 times
+peak with maps, the netlist scan shift through all 20 chains, the
+four-state reset run, the BIST of the 20 SRAMs through the TAP on the final
+netlist, the floorplan check of the compact outline, the gates on
+constraints, macros and supplies, the bump sources and the equivalence of
+the placed netlist with the patched RTL. Each check's bad case was refused
+on the compact layout, and the clock-path slew check refused the layout
+from before the clock ECO.
 
 4.2 Changes
 -----------
@@ -416,30 +437,35 @@ The changes from release 1.1 are listed below.
   contents: west 50.0, east 25.4, south 24.0 and north 11.3 um.
 - The block has 35 bumps in seven columns at x = 25 + 50i and five rows
   at y = 15 + 50j, instead of 40, with the point (25, 15) on VDD.
-- The top's constraints limit the slew of every clock path to 66 ps at
-  SS, and the tree meets it at every pin of both levels. The branches to
-  the partitions and the way down to the test clock multiplexer are
-  repeated every 50 um or less.
-- The clock insertion across both levels is 541.1 ps at SS instead of
-  490.3 ps, within the 595 ps limit.
+- The top's constraints limit the slew of every clock path to 66 ps, and
+  the tree meets it at every pin of both levels at SS, TT and FF, with
+  63.8 ps at most at SS. The branches to the partitions and the way down
+  to the test clock multiplexer are repeated every 50 um or less, and the
+  clock ECO shortens the trunk's longest wire and the register tree's west
+  branch to 93 um or less.
+- The clock insertion across both levels is 553.1 ps at SS instead of
+  501.8 ps (run 25), within the 595 ps limit.
 - The RTL, testbench and patches are release 1.1's, unchanged.
 
 4.3 Figures
 -----------
 
 The main figures of release 2.0 are listed below with the run that gave
-each, beside those of release 1.1. Run 14 is the layout of commit 05a4565.
+each, beside those of release 1.1. Run 25 is run 14's layout (commit
+05a4565) with the clock ECO of commit 8e486ad. The own timing figures of
+both columns (flat timing, clock insertion and spread, clock-path slew)
+come from run 25 on OpenROAD's extraction.
 
 ==========================================  ======================  ======================  ====================
-Figure                                      Release 1.1 (run 11)    Release 2.0 (run 14)    Limit
+Figure                                      Release 1.1 (run 11)    Release 2.0 (run 25)    Limit
 ==========================================  ======================  ======================  ====================
 die area                                    100,000 um2             86,250 um2              87,500 um2
 aspect ratio                                1.60                    1.63                    1.5 to 1.7 (own)
-setup slack, SS, top                        +26.2 ps                +32.8 ps                0
-hold slack, FF and SS, top                  +15.3 ps, +45.1 ps      +13.4 ps, +9.7 ps       0
-flat setup and hold, both levels            +11.7 ps, +12.8 ps      +12.1 ps, +8.4 ps       0
-clk insertion and spread, both levels (SS)  490.3 ps, 45.1 ps       541.1 ps, 53.3 ps       595 ps, 100 ps
-clock-path slew at SS, worst pin            114.3 ps                63.5 ps                 66 ps
+setup slack, SS, top                        +26.2 ps                +30.9 ps                0
+hold slack, FF and SS, top                  +15.3 ps, +45.1 ps      +16.9 ps, +15.1 ps      0
+flat setup and hold, both levels            +14.6 ps, +10.5 ps      +19.6 ps, +14.1 ps      0
+clk insertion and spread, both levels (SS)  501.8 ps, 39.4 ps       553.1 ps, 51.1 ps       595 ps, 100 ps
+clock-path slew at SS, worst pin            125.7 ps                63.8 ps                 66 ps
 clock slew at TT, register pins             47.9 ps                 44.9 ps                 60 ps
 peak-run power (SS)                         160.1 mW                160.0 mW                -
 IR drop at peak, sign-off, top              1.50%, 1.52%            1.60%, 1.57%            1.8%
@@ -450,36 +476,46 @@ coverage and mutants (top)                  98.3%, 95.2%; 93.3%,    98.3%, 95.2%
                                             100%                    100%                    1.1's
 ==========================================  ======================  ======================  ====================
 
-IR drop figures give VDD first and VSS second. The hold figures of release
-2.0 are those of the shift mode, where ``scan_clk`` reaches the register
-front end 11 ps after the mean of the core's registers. The worst flat hold
-of release 2.0 is +2.9 ps at SS in the shift and capture modes, on the scan
-link from ``u_reg_engine.rot_max[5]`` into ``u_reg_front.reg_rdata[6]/SI``,
-where the front end is clocked about 19 ps after the core registers beside
-it.
+IR drop figures give VDD first and VSS second. The SS hold figure of
+release 2.0 is that of the shift mode, where ``scan_clk`` reaches the
+register front end after the core's registers. The worst flat hold of
+release 2.0 at SS is +15.3 ps in the shift and capture modes, on the scan
+link from ``u_reg_engine.rot_max[5]`` into ``u_reg_front.reg_rdata[6]/SI``.
 
 4.4 Known limitations
 ---------------------
 
 The limitations of releases 1.1 and 1.0 below still hold, except the
-output FIFO margin, which the compact top meets with 117.2 ps of flat
-slack at SS. The following are added.
+output FIFO margin, which the compact top meets with 127.7 ps of flat
+slack at SS (run 25). The following are added.
 
 - Global routing of the compact top ends with 20 tracks of overflow on 17
   gcell edges at the southeast corner of carrier 3 and at the foot of the
   vertical channel. Detailed routing clears them with no marker, and a
   lower placement density that cleared most of them cost the egress ports
   their timing (run 13).
-- The shift-mode hold margin at SS is 9.7 ps, from the register front
-  end's test clock arriving 11 ps after the core's registers, and the flat
-  hold at SS in shift and capture is +2.9 ps on a scan link into the front
-  end.
-- The clock insertion is 51 ps over the plan's 490 ps, because the tree
-  built to the 66 ps slew limit has more levels over the top's registers.
+- The shift-mode hold margin at SS is 15.1 ps, from the register front
+  end's test clock arriving after the core's registers, and the flat hold
+  at SS in shift and capture is +15.3 ps on a scan link into the front
+  end (run 25).
+- The clock insertion is 553.1 ps, 63 ps over the plan's 490 ps, because
+  the tree built to the 66 ps slew limit has more levels over the top's
+  registers.
 - The 66 ps limit rests on the SS to TT slew ratio of release 1.1's clock
-  pins (1.10 at least); over the whole tree the ratio falls to 1.06, which
-  would give 63.6 ps, and every pin of the routed compact top reads at
-  most 63.5 ps.
+  pins (1.10 at least, read on the router's parasitics); over the whole
+  tree the ratio falls to 1.06, which would give 63.6 ps. The limit binds
+  at every corner, and every pin of the compact top reads at most 63.8 ps
+  at SS, 59.5 ps at TT and 58.0 ps at FF (run 25).
+- The worst clock pin, ``clkbuf_2_1_0_clock_registers/A`` at the end of
+  the register tree's east branch, keeps 2.2 ps of the limit at SS.
+- The sign-off command's electrical check on this machine shows no
+  clock-path slew limit: it passed run 14's layout with two pins over it.
+  The project's own clock-path slew check stands in, on OpenROAD's
+  extraction, which equals the sign-off command's.
+- The partition's timing views and the hand-off parasitics are the
+  router's extraction, which reads the far end of a long wire faster than
+  the sign-off extraction (under 60.1 against 72.5 ps on run 14's
+  trunk).
 - Q9 (a stuck symbol start that blocks a ``DELAY`` write and the port) and
   Q10 (a W1C write that meets a set of the same ``ERROR`` bit) of the
   design review stay untested, because the testbench is locked.
@@ -546,9 +582,8 @@ Figure                                      Release 1.0 (run 09)    Release 1.1 
 reload_cycles (2,176 weight fields)         23,940                  8,709 (run 11)          12,500
 setup slack, SS, top and partition          +26.2 ps, +17.7 ps      +26.2 ps, +17.7 ps      0
 hold slack, FF, top and partition           +15.3 ps, +12.4 ps      +15.3 ps, +12.4 ps      0
-flat setup and hold, both levels            +11.7 ps, +15.1 ps      +11.7 ps, +12.8 ps      0
-                                                                    (run 11)
-clk insertion and spread, both levels (SS)  490.3 ps, 45.1 ps       490.3 ps, 45.1 ps       595 ps, 100 ps
+flat setup and hold (run 25)                +14.2 ps, +14.1 ps      +14.6 ps, +10.5 ps      0
+clk insertion and spread (SS, run 25)       501.8 ps, 39.4 ps       501.8 ps, 39.4 ps       595 ps, 100 ps
 peak-run power (SS)                         160.0 mW                160.1 mW (run 11)       -
 IR drop at peak, sign-off, top              1.50%, 1.52%            1.50%, 1.52% (run 11)   1.8%
 IR drop at 1.25 times peak, both levels     2.41%, 2.38%            2.41%, 2.38% (run 11)   3%
@@ -578,8 +613,9 @@ are added or changed.
   in release 1.0.
 - The testbench fills the queue only with the core clock slowed, because
   one master at the port's rate cannot fill it at 1 GHz.
-- The flat hold margin in shift and capture is 12.8 ps at FF, against
-  15.1 ps in release 1.0.
+- The flat hold margin in shift and capture is 10.5 ps at FF, against
+  14.1 ps in release 1.0 (run 25; 12.8 and 15.1 ps on the router's
+  parasitics of runs 11 and 09).
 - Two mutants of the patched design survive the bench, both among the
   seven of release 1.0 that are argued equivalent in the record of run 07.
 
@@ -615,9 +651,9 @@ Figure                                      Release 1.0                 Limit
 ==========================================  ==========================  ======================
 setup slack, SS, top and partition          +26.2 ps and +17.7 ps       0
 hold slack, FF, top and partition           +15.3 ps and +12.4 ps       0
-flat setup and hold, both levels            +11.7 ps (SS), +15.1 ps     0
+flat setup and hold, both levels (run 25)   +14.2 ps (SS), +14.1 ps     0
                                             (FF), capture included
-clk insertion and spread, both levels (SS)  490.3 ps and 45.1 ps        595 ps and 100 ps
+clk insertion and spread (SS, run 25)       501.8 ps and 39.4 ps        595 ps and 100 ps
 peak-run power (SS)                         160.0 mW                    -
 IR drop at peak, sign-off, top              1.50% and 1.52%             1.8%
 IR drop at peak, sign-off, partition        0.52% and 0.45%             0.6%

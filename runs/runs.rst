@@ -58,6 +58,13 @@ Run  Level            Commit    Stage       WNS (ps)    TNS (ps)    Hold   Overf
 23   bfx_top_r23      381548c   placement   +81.6       0           -      6         -    86,250 die
 23   bfx_top_r23      381548c   sign-off    +48.3       0           +14.9  10        0    86,250 die
 24   bfx_top_r23      97ac0eb   sign-off    +48.3       0           +14.9  10        0    86,250 die
+25   bfx_carrier      93f7a1e   sign-off    +17.7       0           +12.4  0         0    13,368 die
+25   bfx_top          93f7a1e   sign-off    +26.2       0           +15.3  0         0    100,000 die
+25   bfx_top_eco      93f7a1e   sign-off    +26.2       0           +15.3  0         0    100,000 die
+25   bfx_top_compact  93f7a1e   sign-off    +30.9       0           +15.1  20        0    86,250 die
+25   bfx_carrier_sp   93f7a1e   sign-off    +17.0       0           +16.6  0         0    13,368 die
+25   bfx_top_spare    93f7a1e   sign-off    +58.1       0           +16.4  10        0    86,250 die
+25   bfx_top_r23      93f7a1e   sign-off    +48.3       0           +14.9  10        0    86,250 die
 ===  ===============  ========  ==========  ==========  ==========  =====  ========  ===  ===============
 
 The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
@@ -69,8 +76,8 @@ The records are ``01_trial_synthesis.rst``, ``02_first_placement.rst``,
 ``15_release_2_0.rst``, ``16_spare_placement.rst``,
 ``17_spare_signoff.rst``, ``18_partition_hold.rst``,
 ``19_release_2_1.rst``, ``20_slvt_share.rst``, ``21_eco2.rst``,
-``22_release_2_2.rst``, ``23_release_2_3.rst`` and
-``24_clean_signoff.rst``. Runs 04
+``22_release_2_2.rst``, ``23_release_2_3.rst``,
+``24_clean_signoff.rst`` and ``25_clock_eco.rst``. Runs 04
 to 09 are timed by the sign-off command on extracted parasitics, with SS
 setup and FF hold, and count DRC markers beyond those of stock blocks. Run
 08 ran only the power and IR checks on the layout of run 07, and solved
@@ -105,5 +112,10 @@ overflow. Run 24 is one clean ``make signoff`` on the new machine, started
 at commit 7d0060e and pulled to commit 97ac0eb before release 2.3's steps;
 ECO 2's steps, which had left the build, were stopped. It rebuilt run 23's
 layout to the byte, and its row gives release 2.3's top, the other levels
-reading as in runs 15 and 17. ``bfx_carrier_sp`` stands for
-``bfx_carrier_spare``.
+reading as in runs 15 and 17. Run 25 moved two clock buffers on release
+2.0's routed compact top, whose clock-path slew was over its limit on the
+sign-off extraction, and signed it off again; its overflow is run 14's,
+which the ECO's incremental global route did not measure again. In the
+same working build every other level, unchanged, was signed off again,
+and the own checks of every release were run on OpenROAD's extraction.
+``bfx_carrier_sp`` stands for ``bfx_carrier_spare``.

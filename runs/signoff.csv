@@ -58,14 +58,14 @@ bfx_top_compact,core_area_um2,84856.6
 bfx_top_compact,die_area_um2,86250
 bfx_top_compact,excepted_endpoints,1382
 bfx_top_compact,exceptions,15
-bfx_top_compact,hold_slack_ns,0.009666
+bfx_top_compact,hold_slack_ns,0.015145
 bfx_top_compact,max_delays_ns,1
 bfx_top_compact,period_ns,1
-bfx_top_compact,power_mw,160.012
-bfx_top_compact,setup_slack_ns,0.032792
+bfx_top_compact,power_mw,160.013
+bfx_top_compact,setup_slack_ns,0.03088
 bfx_top_compact,synth_cells,18999
 bfx_top_compact,timed_endpoints,35202
-bfx_top_compact,wire_length_um,415446
+bfx_top_compact,wire_length_um,415443
 bfx_top_eco,bench_latency_cycles,23
 bfx_top_eco,bench_peak_from_ns,25136
 bfx_top_eco,bench_peak_to_ns,73083
